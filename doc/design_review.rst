@@ -1,0 +1,288 @@
+=============
+Design review
+=============
+
+Before design work began, the plan was given with the requirements, and
+nothing else, to reviewers who had no part in it. They worked concrete cases
+through it step by step and reported only faults that they could show. A
+second review of the fixed plan did the same (S1 to S6). Each finding below
+has been fixed in the specification unless it is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A context holds d0 to d4 when an out-of-sequence segment, a byte-limit
+       close or a rebind arrives. Its descriptor is written into bank 0,
+       row 2c, one cycle before the close reads that row, so the packet
+       carries the new descriptor in lane 0 and d0 is lost.
+     - serious
+     - Descriptors are written one slot late (cycle 4). The closing
+       segment's own descriptor goes straight into its emit entry (ordering
+       rule 1).
+     - ``ordering``, pipeline model
+   * - R2
+     - A rebind with an open aggregate writes the new flow's template before
+       its own close reads the old one, so the old aggregate leaves under the
+       new flow's addresses. The single-port template macro also sees a read
+       and a write in one cycle.
+     - serious
+     - The rewriter owns the template port and serves reads and writes in
+       decision order. A template write travels as an emit entry (rule 2).
+     - ``ordering``, pipeline model
+   * - R3
+     - A FIN on an open context needs a close and a pass-through entry but is
+       decided with one entry free. With two of three entries held and
+       ``m_axis_tready`` low, the aggregate or the FIN is lost.
+     - serious
+     - Close first, then the segment in the next slot. Every operation pushes
+       at most one entry.
+     - ``stalls``
+   * - R4
+     - With three emit entries uncoalesced traffic takes four cycles a packet,
+       not three, and a fourth queued PSH close reaches its first beat after
+       16 cycles.
+     - serious
+     - Five entries, and ordering rule 5.
+     - ``saturation``, ``latency``
+   * - R5
+     - The template is taken from the binding segment, usually the SYN, so
+       every aggregate carries the SYN's flags, options and data offset. A SYN
+       with the new-flow flag also matches two actions.
+     - serious
+     - A template-valid bit per context. The template is written from the
+       first coalescable segment that opens an aggregate after binding.
+       Actions have a stated precedence.
+     - ``ordering``
+   * - R6
+     - Coalescing is disabled while an aggregate is open, and the next
+       segment of that flow passes through ahead of the aggregate.
+     - serious
+     - A segment that will pass through closes its context's open aggregate
+       first.
+     - ``ordering``
+   * - R7
+     - A CE-marked segment joins an aggregate, and since the rewriter keeps the
+       template's traffic class, the mark is lost.
+     - serious
+     - CE-marked segments are not coalescable. The tuple tag covers every
+       field that the rewriter keeps, traffic class and TTL included.
+     - ``ordering``
+   * - R8
+     - A segment limit of 0 or 17 to 31, or a limit lowered during an
+       aggregate under an equality compare, lets a 17th descriptor spill into
+       context c+1's list. A limit of 1 never closes.
+     - serious
+     - The register holds 1 to 16 and is compared with at least. A segment
+       that would open and close at once passes through.
+     - ``limits``
+   * - R9
+     - With the byte limit at 65,535 on the payload alone, 65,516 payload
+       bytes and 52 header bytes wrap the IPv4 total length.
+     - serious
+     - The byte limit bounds the IP length, headers included.
+     - ``limits``
+   * - R10
+     - In a joint core and register reset ``cfg_clk`` is stopped, so the
+       register values, which need synchronous reset edges, are still stale
+       when the core starts.
+     - serious
+     - On release the divider starts first and the core four cycles later.
+       ``cfg_rst_n`` falls no later than ``core_rst_n``.
+     - ``reset_joint``, four-state reset simulation
+   * - R11
+     - A mac reset entering the FIFO read side asynchronously, or a core reset
+       entering ``s_axis_tready``, can leave a valid bit and a clock-gate enable
+       in disagreement, or make the MAC's handshake metastable.
+     - serious
+     - A reset asserts asynchronously only in its own synchronizers and enters
+       every other domain through that domain's synchronizer.
+     - ``reset_joint``, clock-domain crossing check
+   * - R12
+     - The FIFO is reset with one clock stopped, the two sides disagree on
+       empty, and stale headers are popped or entries overwritten.
+     - serious
+     - Both clocks run for the whole minimum length, and the pointer
+       synchronizers are reset with their side.
+     - ``reset_joint``, ``reset_mac``
+   * - R13
+     - The age check is not sticky and the stamp wraps, so under saturated
+       ingress an aggregate can stay open for ever, and a stale age flush can
+       close a fresh aggregate.
+     - moderate
+     - A sticky expired bit. A flush acts only while the expired or pending
+       bit stands, and every close clears both.
+     - ``limits``
+   * - R14
+     - A flush command written while the previous one waits is lost, and a
+       flush of all contexts may never finish under load.
+     - moderate
+     - A pending bit per context. Flush all marks the contexts open when it
+       is taken. A flush takes a slot after waiting eight.
+     - ``limits``
+   * - R15
+     - A core reset cuts an AXI4-Lite write, and later data is paired with the
+       earlier address.
+     - moderate
+     - A core reset clears the channel state and keeps the register values.
+     - ``reset_core``
+   * - R16
+     - The dropped-transfer count is made on ``mac_clk`` and has no crossing.
+     - moderate
+     - It crosses as a Gray-coded value.
+     - ``errors``
+   * - R17
+     - ``scan_mode`` changed with clocks running cuts clock pulses, and shift
+       leaves emit entries valid.
+     - moderate
+     - ``scan_mode`` changes only with resets asserted and clocks stopped, the
+       block is reset after shift, and ``scan_en`` is gated with ``scan_mode``.
+     - scan shift simulation, integration notes
+   * - R18
+     - The kit's register file model is single-port with pins unlike its LEF,
+       and the fakeram models drive unknown read data when not enabled.
+     - moderate
+     - An own two-port model that returns unknown data for a read of the row
+       being written. Read data is captured in the cycle after the read.
+     - gate-level bench runs, mutants
+   * - R19
+     - Templates 84 um tall do not fit above a 42 um bank row in the band
+       under the notch, and side by side there they leave no width for the
+       rewriter.
+     - moderate
+     - The templates stand beside the bank row's left end and reach into the
+       upper arm, pins east.
+     - placed run, congestion map
+   * - R20
+     - The size estimate leaves out the larger emit buffer (about 2,400
+       flops), so the outline is drawn for too little cell area.
+     - moderate
+     - Estimate raised and the outline derived from it. Both are corrected
+       from the first synthesis.
+     - first synthesis count
+   * - R21
+     - A 54-byte header gives a second header beat with ``tkeep`` all zero,
+       which some AXI4-Stream infrastructure drops.
+     - minor
+     - None to the design. The interface states that the beat is always sent.
+     - ``ordering``
+   * - R22
+     - With the divider balanced as a ``core_clk`` sink, ``cfg_clk`` cannot
+       meet 420 ps, since the divider flop alone (82 ps at SS) exceeds the
+       70 ps between the two limits.
+     - serious
+     - The divider is clocked from a dedicated tap ahead of the core tree,
+       exempt from balancing, which leaves about 185 ps for the ``cfg_clk``
+       tree.
+     - insertion-delay script, clock tree run
+   * - R23
+     - A stock tree fed from pins on the left edge missed both the 350 ps
+       insertion and the 80 ps skew limit for ``core_clk`` in a trial on this
+       floorplan during the review.
+     - serious
+     - Trunks on M6 and M7 to scan muxes at each domain's sink centroid, SRAM
+       clock pins on the register tree, clock pins low on the left edge.
+     - skew and insertion-delay scripts, clock tree run
+   * - R24
+     - The bypass loop closes only with LVT cells and adders mapped for speed,
+       and the plan named no cell mix.
+     - moderate
+     - LVT main threshold, SLVT by swap within 25% of cells, adders mapped
+       for speed.
+     - placed timing at SS, SLVT script
+   * - R25
+     - The rewriter and emit buffer above the banks need 78% local density,
+       and the cut below the notch carries 1,500 to 1,700 signals.
+     - moderate
+     - Emit buffer under the notch beside banks 4 to 7, FIFO read mux on the
+       P0 side of the cut.
+     - first global route
+   * - R26
+     - The FIFO pointer round trip is six to seven ``mac_clk`` cycles, and a
+       registered ``s_axis_tready`` loses up to 11% of line rate.
+     - moderate
+     - ``s_axis_tready`` is decoded from pointer flops without a further
+       register, and beat 0 waits in the assembly register while the FIFO is
+       full.
+     - ``workload``
+   * - R27
+     - The latency budget leaves out the emit entry step and the egress
+       register, so a forced flush takes 11 to 12 cycles, not 10.
+     - moderate
+     - Rewriter depth bounded and the condition stated (``m_axis_tready``
+       high, rule 5). Tightened further by S5.
+     - ``latency``
+   * - R28
+     - ``place_pins`` with side constraints crashes on the L-shaped die in
+       OpenROAD 26Q2.
+     - moderate
+     - Pins are placed one by one with ``place_pin``.
+     - floorplan stage in CI
+   * - R29
+     - The rewriter cannot carry 768-bit rows through its stages in 1,500
+       flops, and the hold cell and dont-use changes are unnamed.
+     - minor
+     - Estimate raised. The flow names the hold cell and lifts the dont-use
+       entries for it, the scan flops and the ICG cells.
+     - first synthesis count, hold-buffer area script
+   * - S1
+     - Context 5 holds an aggregate and template of flow A when steering
+       rebinds it to B, and B's only flagged header is lost to a mac reset or
+       a dropped transfer. One time in 1,024 B's next segment has A's tag, so
+       B's payload leaves under A's addresses with a valid checksum.
+     - serious
+     - The first FIFO entry after a mac reset or a dropped transfer carries a
+       resync mark, on which every context treats its next segment as a new
+       flow.
+     - ``errors``, ``reset_mac``
+   * - S2
+     - Reset assertion reaches synchronous logic and the divider
+       asynchronously, so a core reset near a ``core_clk`` edge can put a
+       runt pulse on ``cfg_clk`` and corrupt register values that it must
+       keep. Static timing and RTL simulation both miss it.
+     - serious
+     - Every reset synchronizer has two plain stages after its
+       asynchronous-clear pair, and the minimum lengths include them.
+     - ``reset_core``, ``reset_joint``, clock-domain crossing check
+   * - S3
+     - With more flows than contexts every segment brings the new-flow flag
+       to a context with a one-segment aggregate, and close first followed by
+       an open with a template write takes four cycles a segment, not three.
+     - serious
+     - A rebinding segment passes through and leaves the template invalid,
+       and the next coalescable segment opens the aggregate. The rate
+       measurement includes rebinding traffic.
+     - ``saturation``
+   * - S4
+     - At ``core_rst_n`` release the AXI4-Lite outputs open before the register
+       block is clocked in reset, so a write can be accepted and then dropped,
+       and the master waits for ``bvalid`` for ever.
+     - serious
+     - The ready and valid outputs are ANDed with an enable set one
+       ``cfg_clk`` cycle after the register domain's reset releases.
+     - ``reset_core``, ``reset_joint``
+   * - S5
+     - Two flows interleave at segment limit 16. With an unloaded latency of
+       11 cycles, rule 5 holds the segment after each close for one slot, and
+       coalescing takes about 2,125 cycles per 1,000 segments, not 2,000.
+     - serious
+     - Unloaded latency at most 10 cycles, and rule 5 holds only a segment
+       whose context has an open aggregate. Spreading segment-limit closes
+       across contexts is not adopted, because it changes the aggregate sizes
+       that the host sees. Three or more closes in consecutive slots therefore
+       remain bound by the egress, a stated limitation. Open.
+     - ``saturation``, ``latency``
+   * - S6
+     - The master shares only ``core_rst_n``. ``cfg_rst_n`` alone, with a read
+       accepted, clears the block's channel state, and the master waits for
+       ``rvalid`` for ever (a write likewise for ``bvalid``).
+     - serious
+     - The NIC's AXI4-Lite master is reset by ``cfg_rst_n`` as well as
+       ``core_rst_n``.
+     - ``reset_cfg``, integration notes

@@ -1,0 +1,1171 @@
+=========================
+alphorn-rsc specification
+=========================
+
+alphorn-rsc coalesces TCP receive segments for one 400GbE port of a server NIC,
+and the NIC carries two instances. Flow steering hands the block each segment's
+header together with a context index. The block appends the segment's host
+buffer descriptor to the context's list, keeps at most one aggregate open per
+context, and sends one rewritten header followed by the descriptor list to the
+DMA engine when the aggregate closes. Payloads go to host buffers directly and
+never enter the block.
+
+The design is one flat level, ``alphorn_rsc``, in ASAP7 at 1.0 GHz, with 14
+fakeram macros and about 50,000 placed cells. Its ports and registers are
+specified in the interface specification, and the requirements on the NIC top
+in the integration notes.
+
+
+Data flow
+=========
+
+A header arrives on the ingress AXI4-Stream in two 48-byte beats on
+``mac_clk``. The ingress unit assembles the two beats and writes the whole
+header, with the ``tuser`` of its first beat, into a four-entry header FIFO,
+which carries it into ``core_clk``. The core pipeline pops one header every two
+cycles, parses it, reads the context state, decides what to do with the
+segment, and writes the state back. A decision that sends something pushes one
+entry into a five-entry emit buffer. The header rewriter takes the entries in
+order, reads the context's template from the template store, rewrites the
+header fields that change, and hands the header to the egress unit, which
+sends two header beats and then the descriptor beats to the DMA engine.
+
+The flush scheduler watches the age of every open aggregate and the flush
+commands from the registers, and injects flush operations into the pipeline.
+The register block runs on ``cfg_clk``, ``core_clk`` divided by two on the
+block, and is read and written over AXI4-Lite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - unit
+     - module
+     - work
+   * - ingress
+     - ``rsc_ingress``
+     - beat assembly, beat count check, resync mark, dropped count
+   * - header FIFO
+     - ``rsc_header_fifo``
+     - four whole headers, Gray pointers, ``mac_clk`` to ``core_clk``
+   * - pipeline
+     - ``rsc_pipeline``
+     - P0 to P2, action choice, ordering rule 5
+   * - validator
+     - ``rsc_validator``
+     - sequence, flag and tuple checks, checksum fold, same-context bypass
+   * - flush scheduler
+     - ``rsc_flush_scheduler``
+     - per-context flops, age, pending bits, round robin
+   * - descriptor store
+     - ``rsc_descriptor_store``
+     - eight descriptor banks, appends and flush reads
+   * - emit buffer
+     - ``rsc_emit_buffer``
+     - five entries between decision and rewriter
+   * - header rewriter
+     - ``rsc_header_rewriter``, ``rsc_template_store``
+     - template port, field rewrite, checksums
+   * - egress
+     - ``rsc_egress``
+     - 512-bit AXI4-Stream output with skid buffer
+   * - registers
+     - ``rsc_regs``
+     - AXI4-Lite slave, register values, counters
+
+SRAMs, clock gates, clock muxes, the divider and synchronizers sit behind the
+wrappers ``rsc_sram_256x128``, ``rsc_sram_256x64``, ``rsc_regfile_128x64``,
+``rsc_clock_gate``, ``rsc_clock_mux``, ``rsc_clock_divider``, ``rsc_sync`` and
+``rsc_reset_sync``. The sizing parameter ``CONTEXTS`` (64 to 128, planned 128)
+sets the scheduler arrays and the context index width. The memories keep
+their sizes whatever its value.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 44
+
+   * - clock
+     - source
+     - period
+     - logic
+   * - ``core_clk``
+     - port, chip PLL
+     - 1.000 ns
+     - pipeline, memories, flush scheduler, rewriter, egress, FIFO read side
+   * - ``cfg_clk``
+     - generated on the block, ``core_clk`` divided by 2
+     - 2.000 ns
+     - AXI4-Lite slave and register values
+   * - ``mac_clk``
+     - port, 400GbE MAC, asynchronous to the others
+     - 1.280 ns
+     - ingress and the FIFO write side
+   * - ``scan_clk``
+     - port, tester
+     - 10.000 ns
+     - every scan flop in shift mode
+
+``cfg_clk`` and ``core_clk`` are synchronous, and every path between them is
+timed, with no exception. The divider is a flop toggling on ``core_clk``,
+followed by a clock buffer cell inside ``rsc_clock_divider``, and the generated
+clock is defined on that buffer's output. ``cfg_phase`` is a registered
+``core_clk`` output equal to the divider state. It is 1 in the ``core_clk``
+cycle at whose end a ``cfg_clk`` rising edge occurs, and 0 during a core
+reset. Register values reach the
+core as timed paths without synchronizers. The only asynchronous crossings are
+the header FIFO pointers, the dropped-transfer count (Gray-coded, ``mac_clk``
+to ``cfg_clk``) and the resets.
+
+Each functional clock passes a scan clock mux (``rsc_clock_mux``). With
+``scan_mode`` high every branch is driven by ``scan_clk``.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - mode
+     - case analysis
+     - clocks timed
+   * - ``func``
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - ``core_clk``, ``cfg_clk``, ``mac_clk``
+   * - ``shift``
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - ``scan_clk``
+
+``scan_en`` is ANDed with ``scan_mode`` inside the block, and the result is the
+test enable of every clock gate. ``scan_mode`` is changed only with all three
+resets asserted and the functional clocks stopped, and the block is reset after
+shift, because shift leaves arbitrary state in valid bits.
+
+
+Resets
+======
+
+Three active-low inputs reset the block. Each asserts asynchronously only in
+the first two stages of its own synchronizers, and every flop behind a
+synchronizer uses a synchronous, active-high reset. A reset reaches logic of
+another clock through a synchronizer on that clock.
+
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - clears
+     - while asserted
+   * - ``mac_rst_n``
+     - ingress beat assembly, the dropped-transfer count, the whole header FIFO
+       (both pointer sets and their synchronizers)
+     - ``s_axis_tready`` low. The core sees an empty FIFO and keeps running,
+       so aggregates stay open, decided packets are sent and age flushes go
+       on.
+   * - ``core_rst_n``
+     - pipeline, flush scheduler, emit buffer, rewriter, egress, core counters,
+       the whole header FIFO, ingress, the divider, the AXI4-Lite channel state
+       and output enable. Register values are kept.
+     - ``m_axis_tvalid``, ``s_axis_tready`` and the AXI4-Lite ready and valid
+       outputs low, ``cfg_clk`` stopped, ``cfg_phase`` low. Open aggregates and
+       an egress packet in progress are discarded.
+   * - ``cfg_rst_n``
+     - register values, AXI4-Lite channel state and output enable
+     - AXI4-Lite ready and valid outputs low. The core keeps running and uses
+       the register reset values from the ``cfg_clk`` edge that clears them.
+
+A core reset clears the header FIFO on both sides, reaching the write side
+through a ``mac_clk`` synchronizer. A mac reset likewise reaches the read side
+through a ``core_clk`` synchronizer, and in the core domain it clears only the
+FIFO read side, never the pipeline.
+
+Synchronizers
+-------------
+
+``rsc_reset_sync`` has two flops with asynchronous clear, driven by the reset
+input, followed by two plain flops, so that the assertion is clocked as well
+as the release before it reaches any synchronous reset or the divider. Its
+output, counted in edges of its own clock after the input changes, behaves as
+follows.
+
+* It asserts after at most three edges (two, plus one when the input changes
+  inside the setup window of the first edge).
+* It releases after at most five edges (four, plus one for the same reason),
+  and never before four.
+* The logic behind it is cleared at the next edge after it asserts, so at most
+  four edges after the input falls.
+
+Core release order
+------------------
+
+The divider and the rest of the core domain have separate resets, both derived
+from the ``core_clk`` synchronizer of ``core_rst_n``.
+
+* On assertion, the core domain is reset as soon as the synchronizer output
+  asserts. The divider's reset follows two ``core_clk`` cycles later, and the
+  divider is held from the third edge. ``cfg_clk`` therefore delivers at least
+  one more rising edge after the core synchronizer asserts, and the AXI4-Lite
+  channel state, which takes the core reset as a timed ``core_clk`` to
+  ``cfg_clk`` signal, is cleared at that edge.
+* On release, the divider starts first, at the edge after which the
+  synchronizer output releases (edge r). ``cfg_clk`` rises at edges r+1 and
+  r+3 with the core domain still in reset, so the register block is clocked
+  in reset twice. The rest of the core domain is released four ``core_clk``
+  cycles after the divider (DIVIDER_LEAD = 4), and works from edge r+5.
+* ``cfg_phase`` is cleared with the core domain, so it is 0 from the fourth
+  ``core_clk`` edge after ``core_rst_n`` falls, and it follows the divider
+  again from the restart (1 in the cycle ending at edge r+1).
+* The AXI4-Lite channel leaves reset at the first ``cfg_clk`` edge after the
+  core domain is released (r+5). Its output enable is set one ``cfg_clk``
+  cycle after the channel's reset releases (r+7), and the ready and valid
+  outputs are ANDed with it. They therefore stay low until the register block
+  has been clocked in reset and released.
+
+Minimum lengths
+---------------
+
+A reset is long enough when, while its input is still asserted, every domain
+that it reaches has been clocked at least once with its synchronized reset
+asserted. After the input rises, every synchronizer keeps its output asserted
+for at least four more edges of its own clock. This is longer than the
+two-stage pointer synchronizers of the header FIFO, so neither FIFO side can
+leave reset and read a pointer from before the reset. ``core_clk`` and
+``mac_clk`` must run for the whole minimum length of every reset, and
+``cfg_clk`` runs as long as the divider is not held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 20 16
+
+   * - reset
+     - what must happen while it is asserted
+     - cycles
+     - minimum
+   * - ``mac_rst_n``
+     - ``mac_clk`` side (ingress, FIFO write side) cleared at the fourth edge.
+       ``core_clk`` FIFO read side cleared at the fourth edge.
+     - 4 ``mac_clk``, 4 ``core_clk``
+     - 5.12 ns
+   * - ``core_rst_n``
+     - core domain cleared at the fourth edge. AXI4-Lite channel state and
+       output enable cleared by the ``cfg_clk`` edge at or before the fifth
+       ``core_clk`` edge, before the divider stops. Ingress and FIFO write
+       side cleared at the fourth ``mac_clk`` edge.
+     - 5 ``core_clk`` (including one ``cfg_clk`` edge), 4 ``mac_clk``
+     - 5.12 ns
+   * - ``cfg_rst_n``
+     - register values, channel state and output enable cleared at the
+       fourth ``cfg_clk`` edge
+     - 4 ``cfg_clk`` (8 ``core_clk``)
+     - 8.00 ns
+   * - all three together
+     - as for ``core_rst_n``, and at least two ``cfg_clk`` edges after
+       ``cfg_rst_n`` falls before the divider stops (see below)
+     - 5 ``core_clk``, 4 ``mac_clk``
+     - 5.12 ns
+
+The minimum in ns is the longest of the cycle counts at the specified periods
+(4 × 1.28 ns for ``mac_clk``, 5 × 1.0 ns for ``core_clk``, 4 × 2.0 ns for
+``cfg_clk``). The minimum-length tests hold ``mac_rst_n``, ``core_rst_n`` and a
+joint reset for 5.2 ns and ``cfg_rst_n`` for 8.1 ns, just above the figures,
+which leaves the last edge its setup time.
+
+In a joint reset ``cfg_clk`` stops before the ``cfg_clk`` synchronizer of
+``cfg_rst_n`` can clear the register values. The divider runs for at least
+four ``core_clk`` edges after ``core_rst_n`` falls, so if ``cfg_rst_n`` falls no
+later than ``core_rst_n``, at least two ``cfg_clk`` edges pass it into the
+synchronizer's third stage before the divider stops. After the restart, the
+first ``cfg_clk`` edge (r+1) asserts the synchronizer output if it is not yet
+asserted, and the second (r+3) clears the register values at the latest,
+before the core domain works at r+5. This holds whether ``cfg_rst_n`` is
+released before, with or after ``core_rst_n``.
+``cfg_rst_n`` must therefore fall no later than ``core_rst_n`` in a joint
+reset. If it first falls while the divider is already held, the register
+values are cleared at the third ``cfg_clk`` edge after the restart (r+5), and
+the core works for one ``core_clk`` cycle with the values held before the
+reset.
+
+The reaction of each output to each reset, in cycles, is given in the
+interface specification, section Resets at the ports.
+
+
+Interfaces
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - prefix
+     - interface
+     - clock
+     - signals
+   * - ``s_axis_``
+     - ingress AXI4-Stream from flow steering
+     - ``mac_clk``
+     - ``tdata[383:0]``, ``tkeep[47:0]``, ``tuser[95:0]``, ``tlast``,
+       ``tvalid``, ``tready``
+   * - ``m_axis_``
+     - egress AXI4-Stream to the DMA engine
+     - ``core_clk``
+     - ``tdata[511:0]``, ``tkeep[63:0]``, ``tuser[31:0]``, ``tlast``,
+       ``tvalid``, ``tready``
+   * - ``s_axil_``
+     - AXI4-Lite register slave
+     - ``cfg_clk``
+     - 12-bit byte addresses, 32-bit data, five channels
+   * - ``scan_``
+     - test
+     - ``scan_clk``
+     - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * -
+     - clocks, resets, phase
+     -
+     - ``core_clk``, ``mac_clk``, ``scan_clk``, ``core_rst_n``, ``mac_rst_n``,
+       ``cfg_rst_n``, ``cfg_phase``
+
+Formats, handshakes and the register map are given in the interface
+specification.
+
+
+Pipeline
+========
+
+The core accepts one operation every two cycles. The two cycles of a slot are
+called A and B and alternate globally from the release of the core reset. An
+operation is a segment popped from the FIFO or a flush injected by the
+scheduler. Taking cycle 0 as the A cycle in which an operation is issued:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - stage
+     - cycle
+     - work
+   * - P0 issue
+     - 0 (A)
+     - pop one whole header from the FIFO, parse the layout (VLAN, IPv4 or
+       IPv6, timestamp option), compute the tuple tag, read the context state,
+       and compute the bypass match and compare
+   * - P1 decide
+     - 1 (B)
+     - take the state from the register files or the bypass, check sequence,
+       flags and tuple, fold the payload checksum, choose the action, compute
+       the next state
+   * - P2 commit
+     - 2 (A)
+     - write the state, push at most one emit buffer entry, update the
+       scheduler's flops
+   * - append
+     - 4 (A)
+     - write the segment's descriptor into its bank, in the A cycle of the
+       following slot
+
+Every change to an aggregate (append, open, close) is decided at P1, one
+operation per slot, and each decision sees the effect of every earlier one.
+Descriptor banks are written only in A cycles and read for flushes only in B
+cycles. P1 decides an action that pushes an entry only when an entry is free,
+and the pipeline otherwise stalls with the operation held in P1.
+
+Age and register flushes are injected into slots in which P0 has nothing to
+pop. A flush that has waited eight slots takes the next slot, and P0 does not
+pop in it.
+
+Same-context bypass
+-------------------
+
+The state register files are read at P0 and written at P2, so an operation
+issued in cycle 2 reads the row that the operation issued in cycle 0 writes in
+the same cycle. The register file model returns unknown data for that read, so
+a missed bypass shows in simulation. The bypass covers exactly one slot. When
+operation S+1 is issued, S's next state is already in a register, so the
+context index match and S+1's sequence compare against S's next sequence
+number are computed in P0 and registered. In P1 the registered match selects
+S's next state or the register file data for all 192 bits, and the registered
+compare replaces the compare against the register file. An operation two
+slots later reads the written row normally.
+
+A segment held in P1 after a close first is decided again in the next slot
+with the state that its own close left.
+
+Actions
+-------
+
+At P1 the first row whose condition holds is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 64 14
+
+   * - no.
+     - action
+     - condition at P1
+     - entries pushed
+   * - 1
+     - close first
+     - An aggregate is open and the segment brings the new-flow flag, a
+       suspect mark, or a tuple tag different from the template's, or will
+       pass through (row 2). The close takes this slot. P1 holds the segment
+       and decides it again in the next slot, in which P0 does not pop.
+     - 1
+   * - 2
+     - pass through
+     - Not coalescable, coalescing disabled, context index at or above
+       ``CONTEXTS``, new-flow flag or suspect mark, tuple tag different from a
+       valid template, or a segment that would open and close at once (PSH
+       set, segment limit 1, or its own IP length at or above the byte
+       limit). A new-flow flag, suspect mark or tag change also clears the
+       context's template-valid bit.
+     - 1
+   * - 3
+     - close and open
+     - An aggregate is open, and the segment is out of sequence, or its
+       payload would take the aggregate's IP length past the byte limit. The
+       template is reused.
+     - 1
+   * - 4
+     - append and close
+     - An aggregate is open, the segment is in sequence, and it has PSH set,
+       or the segment count reaches at least the segment limit, or the IP
+       length reaches the byte limit.
+     - 1
+   * - 5
+     - append
+     - An aggregate is open, the segment is in sequence, and no limit is
+       reached.
+     - 0
+   * - 6
+     - open
+     - No aggregate is open and the segment is coalescable. When the
+       context's template-valid bit is clear, the entry carries the header as
+       a template write, the bit is set and the tuple tag is stored.
+     - 0 or 1
+
+A segment with the new-flow flag is therefore always passed through, and the
+next coalescable segment of the flow opens the aggregate and writes the
+template. Rebinding thus runs at the pass-through rate. The template is never
+written from a SYN. A segment is in sequence when its sequence number equals
+the state's next sequence number. The IP length of an aggregate is its IP
+header, TCP header and payload bytes together (the IPv6 header's 40 bytes
+included). The segment limit is compared with at least, so a limit lowered
+during an aggregate closes it at its next segment. An open aggregate never
+holds more than 16 descriptors.
+
+A flush operation closes its context's aggregate if, when it is decided, the
+aggregate is open and the context's expired or pending bit is still set.
+Otherwise it does nothing. Any close clears both bits, so a flush never closes
+an aggregate opened after it was requested.
+
+Coalescable segments
+--------------------
+
+A segment is coalescable when all of these hold:
+
+* EtherType IPv4 or IPv6, with at most one 802.1Q tag
+* IPv4 with a 20-byte header, DF set, MF clear and fragment offset zero, or
+  IPv6 with next header TCP (no extension headers)
+* ECN field not CE
+* TCP flags ACK and possibly PSH, and no other
+* TCP header of 20 bytes, or of 32 bytes carrying exactly NOP, NOP and a
+  timestamp option (kind 8, length 10)
+* payload length in ``tuser`` above zero
+* the checksum-verified flag (``tuser[89]``) set
+* the header length given by ``tkeep`` equal to the parsed header length
+
+The largest coalescable header (Ethernet, VLAN, IPv6, TCP with timestamps) is
+90 bytes.
+
+Tuple tag
+---------
+
+The tuple tag is a 10-bit CRC of every header field that the rewriter leaves
+unchanged, so a change in any of them (addresses, ports, TTL or hop limit,
+traffic class, flow label, VLAN, layout) closes the aggregate and invalidates
+the template. It is computed at P0 over header bytes 0 to 95 in order, most
+significant bit of each byte first, with polynomial x^10 + x^9 + x^5 + x^4 + x +
+1 and initial value zero. Before the CRC these bytes are replaced by zero:
+every byte at or beyond the parsed header length, the IPv4 total length,
+identification and header checksum, the IPv6 payload length, and the TCP
+sequence number, acknowledgement number, flags byte, window, checksum, TSval
+and TSecr. The IPv4 identification is the template's and is not rewritten.
+
+Checksums
+---------
+
+All sums are 16-bit ones' complement sums, in which the carry out of bit 15 is
+added back in (the fold) until 16 bits remain.
+
+* The payload checksum in ``tuser[39:24]`` is the sum of the segment's payload
+  taken as big-endian 16-bit words from its first byte, an odd last byte
+  padded with zero, not complemented.
+* The aggregate's payload checksum starts as the first segment's. Each
+  appended segment's checksum is added, after swapping its two bytes when the
+  aggregate's payload bytes before it add up to an odd number.
+* The TCP checksum is the complement of the sum of the pseudo-header, the
+  rewritten TCP header with the checksum field zero, and the aggregate's
+  payload checksum. The IPv4 pseudo-header holds the source and destination
+  addresses, a zero byte, protocol 6 and the 16-bit TCP length. The IPv6
+  pseudo-header holds the source and destination addresses, the 32-bit TCP
+  length, three zero bytes and next header 6. The TCP length is the TCP header
+  length plus the aggregate's payload bytes.
+* The IPv4 header checksum is the complement of the sum of the rewritten IPv4
+  header with the checksum field zero.
+
+Context state
+-------------
+
+.. list-table:: State of one context, 192 bits over the three register files
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - field
+     - bits
+     - updated
+   * - next sequence number
+     - 32
+     - sequence number plus payload length of each segment taken
+   * - last acknowledgement number
+     - 32
+     - from each segment taken
+   * - last TSval, last TSecr
+     - 64
+     - from each segment taken
+   * - last window
+     - 16
+     - from each segment taken
+   * - payload bytes in the aggregate
+     - 16
+     - sum of payload lengths
+   * - payload checksum
+     - 16
+     - see Checksums
+   * - segment count
+     - 5
+     - 1 to 16
+   * - PSH
+     - 1
+     - set by a segment with PSH
+   * - tuple tag
+     - 10
+     - written when the template is written
+
+The scheduler keeps, in flops, for every context an open bit, a template-valid
+bit, an expired bit, a pending bit, a suspect bit and a 12-bit age stamp.
+Register file contents of a context that is not open are ignored, except the
+tuple tag, which stands while the template is valid.
+
+
+Flush scheduler
+===============
+
+An age tick is 64 ``core_clk`` cycles, counted from the release of the core
+reset. The age stamp of a context is the tick count at which its aggregate
+opened, and its age is the number of ticks since, modulo 4,096. Every open
+aggregate is compared with ``AGE_LIMIT`` once a tick, and its expired bit is set
+at the first compare at which its age is at least the limit (a limit of 0
+acts as 1). The bit is therefore set between ``AGE_LIMIT`` and ``AGE_LIMIT`` + 1
+ticks after the open. It stays set until the aggregate closes, so the wrap of
+the stamp cannot hide an expiry and an aggregate cannot stay open for ever
+under saturated ingress.
+
+A FLUSH register write for one context sets that context's pending bit if it
+has an open aggregate. A write with bit 31 set sets the pending bit of every
+context that has an open aggregate when the scheduler takes the command.
+Aggregates opened later are not flushed by it. The scheduler takes each write
+once, in one ``core_clk`` cycle, and a close decided in the same cycle clears
+the bit that the write sets.
+
+The scheduler picks among contexts with the expired or pending bit set by
+round robin, starting after the context it picked last, and injects one flush
+operation per pick as described under Pipeline. STATUS shows whether any
+pending bit is set.
+
+When the pipeline pops a FIFO entry that carries the resync mark, every
+context's suspect bit is set. The marked segment and each context's next
+segment are decided as if they carried the new-flow flag, which clears the
+context's suspect bit. Each such segment is counted as a rebind. The mark
+guards against a lost new-flow flag. After a mac reset or a dropped transfer,
+a new flow's flagged first header may be missing, and a 10-bit tag alone
+would let one flow's data leave under another flow's header one time in 1,024.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 19 19
+
+   * - store
+     - macros
+     - organisation
+     - written
+     - read
+   * - template
+     - 3 × ``fakeram_256x128``
+     - context c in rows 2c and 2c+1, 384 bits a row (header bytes 0 to 47
+       and 48 to 95)
+     - by the rewriter, from a template write entry, two rows
+     - by the rewriter, two rows a flush
+   * - descriptor lists
+     - 8 × ``fakeram_256x64``
+     - descriptor i of context c in bank i mod 8 at row 2c + i/8
+     - one append a slot, in cycle 4 (A)
+     - row 2c in the B cycle after the decision, row 2c+1 in a later free B
+       cycle, all eight banks at once
+   * - context state
+     - 3 × ``fakeregfile_128x64``
+     - 192 bits a context, write mask tied to all ones
+     - every slot at P2
+     - every slot at P0
+
+The template is kept for the flow and reused by its following aggregates. The
+rewriter fills every field that changes. Bytes 90 to 95 of the template hold
+the layout code (the offsets and lengths of the layers), which the rewriter
+uses in place of a second parse. A fakeram's read data is captured in flops in
+the cycle after the read, and descriptor read data is valid two cycles after
+the request. The kit's register file model has the wrong ports, so the block
+uses its own model of ``fakeregfile_128x64``, with a read port and a write
+port, which returns unknown data for a read of the row being written.
+
+
+Ordering rules
+==============
+
+These rules are checked by the protocol models and by the testbench.
+
+1. Descriptors are written one slot late (cycle 4), so a close reads row 2c
+   (cycle 3) before an aggregate opened in the same or the next slot writes
+   it. The closing segment's own descriptor goes from the pipeline straight
+   into its emit entry. Row 2c reads have priority over row 2c+1 reads, and the
+   row 2c+1 read of a close is done before the context's ninth descriptor of a
+   later aggregate can be written.
+2. The rewriter owns the template port and serves reads and writes in
+   decision order, so a template write never passes an earlier flush of the
+   same context.
+3. The emit buffer holds five entries. An entry holds a state snapshot with
+   either the descriptors, a pass-through header or a template write. Every
+   operation pushes at most one entry.
+4. Egress packets leave in decision order, so each flow's segments stay in
+   order.
+5. P0 holds the pop while a flush forced by the head segment could not put its
+   first header beat out within 12 cycles of the pop.
+
+Rule 5 rests on the unloaded latency L of the section Budgets, which is at
+most 10 cycles. Let B be the backlog, the number of cycles from the head's pop
+until the egress would have sent the last beat of every entry already pushed,
+with ``m_axis_tready`` high and each entry's first header beat no earlier than
+L cycles after its own issue. Let n be the egress beats of the entry that the
+operation in P2 pushes (0 to 4). That operation was issued two cycles before
+the head, so its beats start no earlier than cycle L − 2 and no
+later than cycle max(B, L − 2) counted from the head's pop. A flush forced by
+the head puts its first beat out in cycle max(L, max(B, L − 2) + n). With L at
+most 10 and n at most 4, L − 2 + n is at most 12, so the flush meets 12 cycles
+exactly when B + n is at most 12. P0 therefore holds the pop while the head's
+context has an open aggregate (after the decisions in P1 and P2) and B + n
+exceeds 12. A segment whose context has no open aggregate cannot force a
+flush and is never held by this rule. The threshold is 12, the same figure as
+the latency limit, for every rewriter depth that keeps L at 10 or less.
+
+With two flows interleaved at segment limit 16, the two closes fall in
+consecutive slots and the segments after them find no open aggregate, so
+rule 5 costs no slot. Three or more contexts closing in consecutive slots are
+limited by the egress (see Budgets).
+
+
+Flush, rewrite and egress
+=========================
+
+The rewriter takes the emit buffer's entries in order. For an aggregate it
+reads the two template rows, takes the state snapshot, and writes these
+fields. Every other header byte is the template's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - field
+     - value
+   * - IPv4 total length
+     - IP header, TCP header and aggregate payload bytes
+   * - IPv4 header checksum
+     - recomputed (see Checksums)
+   * - IPv6 payload length
+     - TCP header and aggregate payload bytes
+   * - TCP sequence number
+     - next sequence number minus payload bytes, modulo 2^32
+   * - TCP acknowledgement number
+     - last acknowledgement number
+   * - TCP window
+     - last window
+   * - TCP flags
+     - ACK, and PSH when the state's PSH bit is set
+   * - TSval, TSecr
+     - last TSval, last TSecr
+   * - TCP checksum
+     - recomputed (see Checksums)
+
+The rewriter is a pipeline of at most three registers between the template
+capture flops and the egress output register. A pass-through header goes
+through the same stages unchanged. A template write entry writes the two rows
+and sends nothing. The egress sends the two header beats and then the
+descriptor beats of each packet back to back, and the first beat of the next
+packet follows the last beat of the previous one without a gap when its header
+is ready. The second header beat is always sent. ``m_axis_tready`` reaches only
+the output skid buffer's control and clock-gate enables. The packet format is
+given in the interface specification, section Egress.
+
+
+Registers
+=========
+
+The register block on ``cfg_clk`` holds the enable, coalescing enable, segment
+limit, byte limit and age limit, the FLUSH command, STATUS, and 32-bit
+counters of segments, aggregates, pass-through packets, out-of-sequence
+closes, rebinds and dropped transfers. Core events are counted on ``core_clk``
+and read over the synchronous crossing. The dropped-transfer count is made on
+``mac_clk`` and crosses as a Gray-coded value. The map, reset values, clamping
+and wrap rules are given in the interface specification, section Register
+map.
+
+
+Budgets
+=======
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - figure
+     - target
+     - how it is met
+   * - coalescing rate
+     - 2 cycles a segment
+     - one slot a segment, appends in A cycles and flush reads in B cycles,
+       the one-slot bypass, close and open in one slot, rule 5 free of cost
+       for one or two interleaved flows
+   * - pass-through rate
+     - 3 cycles a segment
+     - three egress beats a segment, five entries over the 10 cycles from push
+       to last beat, rebinding segments passed through in one slot
+   * - ingress line rate
+     - 390.6 Mpps
+     - a two-beat header every 2.56 ns at ``mac_clk``, below the core's 500
+       Mpps, so ``s_axis_tready`` stays high while segments coalesce
+
+The egress sends one beat a cycle, and a packet of n descriptors takes 2 +
+ceil(n/8) beats. When three or more contexts close in consecutive slots, the
+closes are therefore limited to one per 2 + ceil(n/8) cycles (four cycles at
+16 descriptors), rule 5 holds the pop, and ``s_axis_tready`` can fall at line
+rate. Three or more flows sent round robin with equal segment limits close in
+this way once per aggregate, which costs up to 2 more cycles per close at 16
+descriptors, or up to 2.125 cycles a segment on average. This is a limitation of the design. Spreading
+the closes over time would change the aggregate sizes that the host sees, so
+it is not done.
+
+Forced flush latency
+--------------------
+
+The latency L of a flush forced by a segment is counted in ``core_clk`` cycles
+from the cycle in which the segment is popped (cycle 0) to the cycle in which
+the first header beat of the flush is on the egress port and taken. It must be
+at most 12 cycles with ``m_axis_tready`` high. Unloaded, with the emit buffer
+empty, it is at most 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - step
+   * - 0
+     - P0 pops the segment
+   * - 1
+     - P1 decides the close
+   * - 2
+     - P2 pushes the emit entry
+   * - 3
+     - the rewriter takes the entry and reads template row 2c
+   * - 4
+     - template row 2c+1 read, row 2c leaves the macros
+   * - 5
+     - row 2c+1 leaves the macros and is captured at the end of the cycle
+   * - 6 to 9
+     - rewriter logic, with at most three registers
+   * - 10
+     - the egress output register holds the first header beat on the port
+
+Under load, rule 5 keeps L at 12 or less.
+
+Header FIFO depth
+-----------------
+
+The FIFO holds four whole headers (768 header bits, 96 ``tuser`` bits, the
+7-bit length and the resync mark, 872 bits in all). A write becomes visible to P0 after two or three ``core_clk``
+edges, P0 waits up to one cycle for an A cycle, and the pop becomes visible to
+the write side after two or three ``mac_clk`` edges, which makes a round trip
+of six to seven ``mac_clk`` cycles. At line rate a header takes two ``mac_clk``
+cycles, so four entries (eight cycles) cover the round trip.
+``s_axis_tready`` is decoded from the write pointer and the synchronized read
+pointer flops without a further register, and beat 0 of the next header is
+held in the assembly register while the FIFO is full, so a full FIFO costs no
+line-rate cycle.
+
+Bypass loop
+-----------
+
+The loop from the register file outputs through the bypass select,
+sequence compare, checksum fold and next-state select back to the bypass
+register must close in 1 ns at SS. The register file's clock to output is
+218 ps in its typical Liberty, 252 ps with the 10% derate for a typical-only
+view and 5% OCV. With the select registered, about 600 ps remain for the mux,
+compare, fold and next-state select. This needs LVT cells and adders mapped for
+speed (no full-adder chains). The figure is an estimate because the register
+file has only a typical view, and placed timing at SS gives the real one.
+
+
+Size estimate
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - unit
+     - module
+     - flops
+     - cells
+   * - ingress and header FIFO
+     - ``rsc_ingress``, ``rsc_header_fifo``
+     - 4,000
+     - 8,000
+   * - parse and pipeline registers
+     - ``rsc_pipeline``
+     - 2,000
+     - 5,000
+   * - validator and bypass
+     - ``rsc_validator``
+     - 300
+     - 4,000
+   * - flush scheduler
+     - ``rsc_flush_scheduler``
+     - 2,400
+     - 7,000
+   * - template and descriptor control
+     - ``rsc_template_store``, ``rsc_descriptor_store``
+     - 300
+     - 2,500
+   * - emit buffer, five entries
+     - ``rsc_emit_buffer``
+     - 6,300
+     - 9,000
+   * - header rewriter
+     - ``rsc_header_rewriter``
+     - 3,500
+     - 11,000
+   * - egress
+     - ``rsc_egress``
+     - 1,200
+     - 3,500
+   * - registers
+     - ``rsc_regs``
+     - 800
+     - 3,000
+   * - total
+     - ``alphorn_rsc``
+     - 20,800
+     - 53,000
+
+The counts are estimates before repair, and are replaced by the first
+synthesis count before the outline is fixed.
+
+
+Floorplan
+=========
+
+The outline is an L in a 1.5:1 bounding box of width W and height H, with the
+notch for flow steering in the upper right, 0.4 W wide and 0.45 H tall. The
+die is drawn as the L polygon, whose area is 0.82 W H.
+
+The estimate gives 20,800 scan flops at 0.36 um² (``SDFHx1``) and 32,200
+other cells at about 0.10 um², or about 10,800 um² of cells. The macros take
+10,674 um² (3 × 1,404 um², 8 × 702 um², 3 × 281 um²). At 53% starting
+utilization the L needs about 40,500 um², so 1.23 H² = 40,500 gives H of about
+182 um and W of about 272 um. W and H are fixed at RTL freeze from the trial
+synthesis, and are not changed after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - region
+     - contents
+     - reason
+   * - bottom edge strip
+     - egress registers and skid buffer, lanes in ``tdata`` order
+     - egress pins on the bottom edge
+   * - above the strip, middle and right
+     - eight descriptor banks in one row of four facing pairs
+     - their read data goes a short way up into the emit buffer
+   * - left end, beside the bank row and up into the upper arm
+     - three template macros side by side, pins facing east
+     - the 768-bit template reads reach the rewriter without crossing the
+       core
+   * - lower band, between the templates and the notch
+     - rewriter
+     - between templates, emit buffer and egress
+   * - under the notch, above banks 4 to 7
+     - emit buffer, and the FIFO write side along the notch's bottom edge
+     - between the banks and the rewriter, ingress pins on the notch's inner
+       edges
+   * - upper arm, at the inside corner and left of it
+     - FIFO read mux, P0 to P2, validator, the three state register files
+       facing one channel
+     - the 872-bit FIFO read goes straight into P0, and the bypass loop sits
+       between the register files
+   * - upper left
+     - flush scheduler arrays, registers
+     - AXI4-Lite and scan pins on the left edge
+
+The band under the notch is 0.55 H, about 100 um, too low for an 84 um
+template above a 42 um bank, so the templates stand beside the bank row's left
+end and reach into the upper arm. The line below the notch's inside corner is
+the most crowded cut of the block (FIFO read, descriptor reads, lane wiring),
+so the FIFO read mux sits on the P0 side of it and the emit buffer on the bank
+side. The first global route checks this cut.
+
+Macros are placed only as R0 or MY, pins facing their logic, with a channel of
+at least 10 um on the pin side. Pins are placed one by one with ``place_pin``,
+because ``place_pins`` with side constraints crashes on the L-shaped die in
+OpenROAD 26Q2. Signals route on M1 to M7. The block's grid ends on M7, whose
+straps are its supply pins, and M8 and M9 stay free for the top's grid.
+
+
+Clock structure
+===============
+
+The clock pins sit low on the left edge, just above the templates. Each
+functional clock runs on a trunk on M6 and M7 to its scan mux, placed at the
+centroid of its sinks (``core_clk`` near the centre of the lower band,
+``mac_clk`` at the inside corner), and the tree builder works only below the
+muxes, with its clock wire RC set from the trunk's layers. SRAM clock pins are
+hung on the register tree, not on a separate macro tree. The divider is
+clocked from a dedicated tap of the ``core_clk`` trunk ahead of the core tree,
+and is exempt from the core's balancing.
+
+.. list-table:: Insertion delay budget at SS
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - ``core_clk``
+     - ``mac_clk``
+     - ``cfg_clk``
+   * - pin, trunk and scan mux
+     - 100 ps
+     - 100 ps
+     - 60 ps (pin, tap)
+   * - divider flop
+     -
+     -
+     - 85 ps
+   * - divider clock buffer and ``cfg_clk`` scan mux
+     -
+     -
+     - 90 ps
+   * - tree below the mux
+     - 250 ps
+     - 250 ps
+     - 185 ps
+   * - limit
+     - 350 ps
+     - 350 ps
+     - 420 ps
+
+Skew is at most 80 ps in each domain, so ``core_clk`` registers see their clock
+between 270 and 350 ps and ``cfg_clk`` registers between 340 and 420 ps. A
+``cfg_clk`` register is therefore between 10 ps earlier and 150 ps later than
+a ``core_clk`` register. Hold repair covers up to 158 ps (skew and 8 ps
+uncertainty) on ``core_clk`` to ``cfg_clk`` paths, and ``cfg_clk`` to
+``core_clk`` paths lose up to 150 ps of setup. The tree run and the
+insertion-delay and skew scripts give the actual figures at every corner.
+
+
+Scan and clock gating
+=====================
+
+Flops are swapped to ``SDFH`` scan flops by a script on the database after
+floorplan, and stitched by location after global placement into 16 chains.
+The chains are allotted to the ``core_clk``, ``mac_clk`` and ``cfg_clk``
+branches in proportion to their flops (about 12, 3 and 1 at the estimate). No
+chain crosses branches, so no lockup latch is needed. ``SDFH`` has only an
+inverted output, so each chain's parity is known and is checked by the shift
+simulation. Synchronizer and reset synchronizer flops (``DFFASRHQNx1`` where an
+asynchronous clear is needed) are left out of the chains.
+
+Wide load-enabled registers (FIFO entries, pipeline header registers, emit
+buffer entries, egress registers) are clock-gated through ``rsc_clock_gate``
+(``ICG`` cells), whose test enable is ``scan_en`` ANDed with ``scan_mode``. The
+platform's dont-use list bars ``SDF*`` and ``ICG*``, so the flow lifts it for
+these cells.
+
+
+Cells and repair
+================
+
+LVT is the main threshold (flops, clock buffers, most logic). SLVT is allowed by
+swap on the worst paths, up to 25% of cells. Adders are mapped for speed, not
+as full-adder chains. Hold is repaired with one named delay or buffer cell
+chosen for delay per area, and the flow lifts the dont-use entry for it
+(``HB*xp*`` cells are barred by default). The 10% hold-buffer budget covers
+about 1,750 macro input pins at about 50 ps each.
+
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - limit
+   * - setup and hold at SS with 5% OCV, both modes
+     - met
+   * - hold at TT and FF
+     - met
+   * - forced flush latency, ``m_axis_tready`` high
+     - 12 ``core_clk`` cycles (10 unloaded)
+   * - coalescing rate, one or two interleaved flows
+     - 2,000 cycles per 1,000 segments
+   * - pass-through rate
+     - 3,000 cycles per 1,000 segments
+   * - hold buffers
+     - 10% of standard-cell area
+   * - skew per domain
+     - 80 ps
+   * - insertion delay
+     - 350 ps, 420 ps for ``cfg_clk``
+   * - SLVT cells
+     - 25% of cells
+   * - static IR drop per rail
+     - 2%, of which the block takes 1%
+   * - starting utilization over the L
+     - 53%
+
+No target has been measured yet. The runs that give them are named under
+Verification and in the design review.
+
+
+Verification
+============
+
+The specification and a Python reference model come before the RTL. The
+self-checking testbench is written from this specification by someone other
+than the RTL's author. It compares each flow's egress stream with the model
+where the outcome is deterministic, and otherwise checks that every descriptor
+of a flow leaves exactly once and in order, that every header checksum is
+valid, and that sequence numbers are contiguous. Each run has a watchdog and
+ends with ``BENCH PASS``, and all twelve together take less than 40 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - content
+   * - ``workload``
+     - every specified period (``core_clk`` 1.0 ns, ``mac_clk`` 1.28 ns,
+       ``scan_clk`` 10 ns toggling), mixed coalescing traffic at line rate
+       with age flushes, ``s_axis_tready`` high at line rate. Gives the
+       activity for power.
+   * - ``saturation``
+     - ``mac_clk`` at 0.5 ns. Prints ``FIGURE coalesce_cycles_per_kseg N``,
+       the larger of one flow and two interleaved flows at segment limit 16,
+       and ``FIGURE passthrough_cycles_per_kseg N``, the largest of PSH on
+       every segment, non-coalescable segments, and rebinding traffic, each
+       over 1,000 segments.
+   * - ``latency``
+     - forced flushes with closes queued ahead. Prints
+       ``FIGURE flush_latency_cycles N``, the largest seen.
+   * - ``ordering``
+     - out-of-sequence close, byte-limit close, rebind with an open aggregate,
+       SYN with the new-flow flag and then data, coalescing disabled and
+       enabled during traffic, CE segment in an aggregate, TTL change, 54-byte
+       header, tag change on a valid template
+   * - ``limits``
+     - segment limit changed during an aggregate, limits 1 and 16, jumbo
+       segments up to the byte limit, age expiry under saturated ingress,
+       FLUSH writes of one context and of all during traffic
+   * - ``stalls``
+     - long ``m_axis_tready`` stalls, FIN and pure ACK on open aggregates, emit
+       buffer full
+   * - ``errors``
+     - wrong beat counts at full rate, malformed headers, DROPPED read back,
+       resync mark after a drop
+   * - ``reset_mac``
+     - ``mac_rst_n`` alone during traffic at minimum length, an access in the
+       first cycle after release
+   * - ``reset_core``
+     - ``core_rst_n`` alone during traffic at minimum length, an AXI4-Lite
+       write in flight, an access in the first cycle after release
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` alone with a read outstanding, an access in the first
+       cycle after release
+   * - ``reset_joint``
+     - all resets together at minimum length from a random start, and each
+       reset in each cycle of a FIFO transfer between clocks
+   * - ``random``
+     - random mixed traffic and random ``tready`` stalls, compared flow by
+       flow with the model (``+seed=1``)
+
+The saturation figures count ``core_clk`` cycles between the acceptance of the
+second beat of header k and of header k + 1,000 while the FIFO stays full,
+since each pop frees one entry. With ``mac_clk`` at half the ``core_clk``
+period the acceptance edges fall on ``core_clk`` edges, so the count is exact.
+In the latency run the pop is not visible at the ports. The run takes the pop
+as the A cycle starting at the second ``core_clk`` edge after the ``mac_clk``
+edge that accepts the header's second beat, the earliest that the FIFO
+crossing allows, so its figure is an upper bound on L.
+
+Beyond the bench, sign-off runs the testbench on the synthesized and final
+netlists, coverage (90% of lines and branches) and mutants. The project's own
+scripts run a scan shift simulation through every chain, a four-state Icarus
+simulation in which no control output is unknown after reset, and the
+insertion-delay, skew, SLVT share, hold-buffer area and utilization checks.
+
+
+Protocol models
+===============
+
+Two Murphi models, run by ``make model``, check the coalescing protocol before
+its RTL. Both check ownership, data, order and deadlock at the smallest size at
+which requests collide.
+
+The message model covers two contexts and two flows, a FIFO of two headers,
+segments with and without the new-flow flag, PSH, out-of-sequence and tag
+changes, age and FLUSH requests and a dropped header with its resync mark. A
+message that a state does not expect is an error. It checks that every
+descriptor belongs to exactly one packet, that each flow's descriptors leave
+in order, that no packet carries another flow's header, and that no request
+waits for ever.
+
+The pipeline model follows P0 to P2, the bypass, the emit buffer, the A and B
+bank phases and the template port cycle by cycle, with the action table and
+rule 5, and with only the stalls and bypasses stated here. It checks ordering
+rules 1 to 5, that no register file read of a row being written is used, and
+that no stall can last for ever.
+
+What each model leaves out, what its writer had to decide, and the
+counterexamples found, each of which becomes a bench test, are recorded in
+this section from the runs of ``make model``. No run is recorded yet.
