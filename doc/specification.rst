@@ -485,16 +485,44 @@ The largest coalescable header (Ethernet, VLAN, IPv6, TCP with timestamps) is
 Tuple tag
 ---------
 
-The tuple tag is a 10-bit CRC of every header field that the rewriter leaves
-unchanged, so a change in any of them (addresses, ports, TTL or hop limit,
-traffic class, flow label, VLAN, layout) closes the aggregate and invalidates
-the template. It is computed at P0 over header bytes 0 to 95 in order, most
-significant bit of each byte first, with polynomial x^10 + x^9 + x^5 + x^4 + x +
-1 and initial value zero. Before the CRC these bytes are replaced by zero:
-every byte at or beyond the parsed header length, the IPv4 total length,
-identification and header checksum, the IPv6 payload length, and the TCP
-sequence number, acknowledgement number, flags byte, window, checksum, TSval
-and TSecr. The IPv4 identification is the template's and is not rewritten.
+The tuple tag is a 10-bit hash of every header field that the rewriter
+leaves unchanged and that identifies the flow, so a change in any of them
+(MAC addresses, VLAN tag, traffic class, TTL or hop limit, flow label,
+addresses, ports, layout) closes the aggregate and invalidates the template.
+It is computed at P0. The source vector is the concatenation, most
+significant field first, of:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14
+
+   * - field
+     - bits
+   * - header bytes 0 to 11 (destination and source MAC), byte 0 in the low bits
+     - 96
+   * - VLAN TCI as a big-endian word, zero without a VLAN tag
+     - 16
+   * - traffic class (IPv4 TOS byte)
+     - 8
+   * - TTL or hop limit
+     - 8
+   * - IPv6 flow label, zero for IPv4
+     - 20
+   * - source address, big-endian, IPv4 in the low 32 bits
+     - 128
+   * - destination address, likewise
+     - 128
+   * - source port, destination port, big-endian
+     - 32
+   * - VLAN present, IPv6, timestamp option present
+     - 3
+
+The 439-bit vector is zero-extended to 440 bits and cut into 44 chunks of 10
+bits, chunk k holding bits 10k to 10k+9. The tag is the XOR of all chunks,
+chunk k first rotated left by k mod 10 bits. Fields that change from segment
+to segment (lengths, identification, checksums, sequence and acknowledgement
+numbers, flags, window, timestamps) are not in the tag. The IPv4
+identification is the template's and is not rewritten.
 
 Checksums
 ---------

@@ -1,0 +1,144 @@
+module rsc_ingress
+  import rsc_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic test_en,
+
+  input  logic [IN_BEAT_BYTES*8-1:0] s_axis_tdata,
+  input  logic [IN_BEAT_BYTES-1:0] s_axis_tkeep,
+  input  logic [95:0] s_axis_tuser,
+  input  logic s_axis_tlast,
+  input  logic s_axis_tvalid,
+  output logic s_axis_tready,
+
+  output logic fifo_wr_valid,
+  output fifo_entry_t fifo_wr_entry,
+  input  logic fifo_full,
+
+  output logic [31:0] dropped_gray
+);
+
+  typedef enum logic [1:0] {
+    WAIT_FIRST = 2'd0,
+    WAIT_SECOND = 2'd1,
+    SKIP = 2'd2
+  } ingress_state_t;
+
+  ingress_state_t state;
+  logic beat;
+  logic capture_first;
+  logic drop;
+  logic resync_pending;
+
+  logic assembly_clk;
+  logic [IN_BEAT_BYTES*8-1:0] first_data;
+  logic [95:0] first_user;
+  logic [5:0] first_count;
+
+  logic [31:0] dropped_count;
+  logic [31:0] dropped_next;
+
+  // handshake
+  // ready is decoded from the state, reset and fifo pointer flops without a further
+  // register, which would cost line rate over the pointer round trip.
+  assign s_axis_tready = !reset && !(state == WAIT_SECOND && fifo_full);
+  assign beat = s_axis_tvalid && s_axis_tready;
+
+  assign capture_first = beat && state == WAIT_FIRST && !s_axis_tlast;
+  assign fifo_wr_valid = beat && state == WAIT_SECOND && s_axis_tlast;
+  assign drop = beat && ((state == WAIT_FIRST && s_axis_tlast) || (state == WAIT_SECOND && !s_axis_tlast));
+
+  // beat count state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= WAIT_FIRST;
+    end else if (beat) begin
+      case (state)
+        WAIT_FIRST: begin
+          if (!s_axis_tlast) begin
+            state <= WAIT_SECOND;
+          end
+        end
+        WAIT_SECOND: begin
+          if (s_axis_tlast) begin
+            state <= WAIT_FIRST;
+          end else begin
+            state <= SKIP;
+          end
+        end
+        default: begin
+          if (s_axis_tlast) begin
+            state <= WAIT_FIRST;
+          end
+        end
+      endcase
+    end
+  end
+
+  // resync mark
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      resync_pending <= 1'b1;
+    end else if (drop) begin
+      resync_pending <= 1'b1;
+    end else if (fifo_wr_valid) begin
+      resync_pending <= 1'b0;
+    end
+  end
+
+  // first beat assembly
+  rsc_clock_gate u_assembly_gate (
+    .clk(clk),
+    .enable(capture_first),
+    .test_en(test_en),
+    .gclk(assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk) begin
+    first_data <= s_axis_tdata;
+    first_user <= s_axis_tuser;
+    first_count <= keep_count(s_axis_tkeep);
+  end
+
+  // fifo entry
+  assign fifo_wr_entry.resync = resync_pending;
+  assign fifo_wr_entry.hdr_len = 7'(first_count) + 7'(keep_count(s_axis_tkeep));
+  assign fifo_wr_entry.tuser = first_user;
+  assign fifo_wr_entry.header = {s_axis_tdata, first_data};
+
+  // dropped transfers, gray coded for the crossing
+  assign dropped_next = dropped_count + 32'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropped_count <= '0;
+      dropped_gray <= '0;
+    end else if (drop) begin
+      dropped_count <= dropped_next;
+      dropped_gray <= dropped_next ^ (dropped_next >> 1);
+    end
+  end
+
+  // set tkeep bits, summed as a tree
+  function automatic logic [5:0] keep_count(input logic [IN_BEAT_BYTES-1:0] keep);
+    logic [1:0] pairs [24];
+    logic [2:0] quads [12];
+    logic [3:0] octets [6];
+    logic [4:0] sixteens [3];
+    for (int i = 0; i < 24; i++) begin
+      pairs[i] = 2'(keep[2*i]) + 2'(keep[2*i+1]);
+    end
+    for (int i = 0; i < 12; i++) begin
+      quads[i] = 3'(pairs[2*i]) + 3'(pairs[2*i+1]);
+    end
+    for (int i = 0; i < 6; i++) begin
+      octets[i] = 4'(quads[2*i]) + 4'(quads[2*i+1]);
+    end
+    for (int i = 0; i < 3; i++) begin
+      sixteens[i] = 5'(octets[2*i]) + 5'(octets[2*i+1]);
+    end
+    return 6'(sixteens[0]) + 6'(sixteens[1]) + 6'(sixteens[2]);
+  endfunction
+
+endmodule
