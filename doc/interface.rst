@@ -542,7 +542,7 @@ Where requests meet
        once, unless its own segment closes it first. Aggregates opened later are
        not flushed. Segments keep flowing. A flush waits at most eight slots,
        so with ``m_axis_tready`` high all marked aggregates are closed within
-       9 × ``CONTEXTS`` slots (2,304 ``core_clk`` cycles at 128 contexts), and
+       9 × ``CONTEXTS`` slots (1,152 ``core_clk`` cycles at 64 contexts), and
        STATUS[9] then reads 0.
    * - two closes in consecutive slots
      - Both packets are sent, in decision order. If the emit buffer has no free

@@ -76,9 +76,11 @@ block, and is read and written over AXI4-Lite.
 SRAMs, clock gates, clock muxes, the divider and synchronizers sit behind the
 wrappers ``rsc_sram_256x128``, ``rsc_sram_256x64``, ``rsc_regfile_128x64``,
 ``rsc_clock_gate``, ``rsc_clock_mux``, ``rsc_clock_divider``, ``rsc_sync`` and
-``rsc_reset_sync``. The sizing parameter ``CONTEXTS`` (64 to 128, planned 128)
-sets the scheduler arrays and the context index width. The memories keep
-their sizes whatever its value.
+``rsc_reset_sync``. The sizing parameter ``CONTEXTS`` sets the scheduler arrays and the context
+index width. It may lie between 64 and 128 and is 64 in this design, chosen
+from the first synthesis (83,400 cells at 128 contexts against a planned
+50,000; see the run records). The memories keep their sizes whatever its
+value, so rows of contexts 64 to 127 are unused.
 
 
 Clocks

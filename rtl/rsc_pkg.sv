@@ -1,7 +1,7 @@
 package rsc_pkg;
 
   // sizing
-  localparam int CONTEXTS = 128;
+  localparam int CONTEXTS = 64;
   localparam int CTX_W = $clog2(CONTEXTS);
   localparam int MAX_SEGMENTS = 16;
   localparam int EMIT_ENTRIES = 5;
