@@ -5,8 +5,9 @@ Design review
 Before design work began, the plan was given with the requirements, and
 nothing else, to reviewers who had no part in it. They worked concrete cases
 through it step by step and reported only faults that they could show. A
-second review of the fixed plan did the same (S1 to S6). Each finding below
-has been fixed in the specification unless it is marked open.
+second review of the fixed plan did the same (S1 to S6). The protocol models,
+run on the fixed plan before the RTL, found the faults M1 to M4. Each finding
+below has been fixed in the specification unless it is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,8 @@ has been fixed in the specification unless it is marked open.
      - Descriptors are written one slot late (cycle 4). The closing
        segment's own descriptor goes straight into its emit entry (ordering
        rule 1).
-     - ``ordering``, pipeline model
+     - ``ordering``, ``random``. Pipeline model, ``BUG_SAME_SLOT_APPEND`` and
+       ``BUG_ROW1_PRIORITY``.
    * - R2
      - A rebind with an open aggregate writes the new flow's template before
        its own close reads the old one, so the old aggregate leaves under the
@@ -35,7 +37,8 @@ has been fixed in the specification unless it is marked open.
      - serious
      - The rewriter owns the template port and serves reads and writes in
        decision order. A template write travels as an emit entry (rule 2).
-     - ``ordering``, pipeline model
+     - ``ordering``, ``stalls``. Message model, ``BUG_TEMPLATE_AT_DECISION``.
+       Pipeline model (rule 2).
    * - R3
      - A FIN on an open context needs a close and a pass-through entry but is
        decided with one entry free. With two of three entries held and
@@ -43,7 +46,7 @@ has been fixed in the specification unless it is marked open.
      - serious
      - Close first, then the segment in the next slot. Every operation pushes
        at most one entry.
-     - ``stalls``
+     - ``stalls``. Both models (no push into a full emit buffer).
    * - R4
      - With three emit entries uncoalesced traffic takes four cycles a packet,
        not three, and a fourth queued PSH close reaches its first beat after
@@ -59,7 +62,7 @@ has been fixed in the specification unless it is marked open.
      - A template-valid bit per context. The template is written from the
        first coalescable segment that opens an aggregate after binding.
        Actions have a stated precedence.
-     - ``ordering``
+     - ``ordering``, ``saturation`` (rebinding traffic). Message model.
    * - R6
      - Coalescing is disabled while an aggregate is open, and the next
        segment of that flow passes through ahead of the aggregate.
@@ -81,7 +84,7 @@ has been fixed in the specification unless it is marked open.
      - serious
      - The register holds 1 to 16 and is compared with at least. A segment
        that would open and close at once passes through.
-     - ``limits``
+     - ``limits``. Message model (no append past the segment limit).
    * - R9
      - With the byte limit at 65,535 on the payload alone, 65,516 payload
        bytes and 52 header bytes wrap the IPv4 total length.
@@ -93,8 +96,10 @@ has been fixed in the specification unless it is marked open.
        register values, which need synchronous reset edges, are still stale
        when the core starts.
      - serious
-     - On release the divider starts first and the core four cycles later.
-       ``cfg_rst_n`` falls no later than ``core_rst_n``.
+     - On release the divider starts first and the core six cycles later
+       (DIVIDER_LEAD), so that a register reset gets three ``cfg_clk`` edges
+       before the core works. ``cfg_rst_n`` falls no later than
+       ``core_rst_n`` rises.
      - ``reset_joint``, four-state reset simulation
    * - R11
      - A mac reset entering the FIFO read side asynchronously, or a core reset
@@ -103,7 +108,8 @@ has been fixed in the specification unless it is marked open.
      - serious
      - A reset asserts asynchronously only in its own synchronizers and enters
        every other domain through that domain's synchronizer.
-     - ``reset_joint``, clock-domain crossing check
+     - ``reset_joint``, ``reset_mac``, ``reset_core``, clock-domain crossing
+       check
    * - R12
      - The FIFO is reset with one clock stopped, the two sides disagree on
        empty, and stale headers are popped or entries overwritten.
@@ -116,16 +122,17 @@ has been fixed in the specification unless it is marked open.
        ingress an aggregate can stay open for ever, and a stale age flush can
        close a fresh aggregate.
      - moderate
-     - A sticky expired bit. A flush acts only while the expired or pending
-       bit stands, and every close clears both.
-     - ``limits``
+     - A sticky expired bit. A picked flush is dropped when a decision opens
+       or closes its context before it is issued, and every open and close
+       clears both bits.
+     - ``limits``, ``workload``. Message model, ``BUG_NO_STALE_CHECK``.
    * - R14
      - A flush command written while the previous one waits is lost, and a
        flush of all contexts may never finish under load.
      - moderate
      - A pending bit per context. Flush all marks the contexts open when it
        is taken. A flush takes a slot after waiting eight.
-     - ``limits``
+     - ``limits``. Message model (a flush closes only a due aggregate).
    * - R15
      - A core reset cuts an AXI4-Lite write, and later data is paired with the
        earlier address.
@@ -150,7 +157,8 @@ has been fixed in the specification unless it is marked open.
      - moderate
      - An own two-port model that returns unknown data for a read of the row
        being written. Read data is captured in the cycle after the read.
-     - gate-level bench runs, mutants
+     - ``saturation``, every run on the netlists, mutants. Pipeline model,
+       ``BUG_NO_BYPASS``.
    * - R19
      - Templates 84 um tall do not fit above a 42 um bank row in the band
        under the notch, and side by side there they leave no width for the
@@ -240,7 +248,7 @@ has been fixed in the specification unless it is marked open.
      - The first FIFO entry after a mac reset or a dropped transfer carries a
        resync mark, on which every context treats its next segment as a new
        flow.
-     - ``errors``, ``reset_mac``
+     - ``errors``, ``reset_mac``. Message model, ``BUG_NO_RESYNC_MARK``.
    * - S2
      - Reset assertion reaches synchronous logic and the divider
        asynchronously, so a core reset near a ``core_clk`` edge can put a
@@ -286,3 +294,42 @@ has been fixed in the specification unless it is marked open.
      - The NIC's AXI4-Lite master is reset by ``cfg_rst_n`` as well as
        ``core_rst_n``.
      - ``reset_cfg``, integration notes
+   * - M1
+     - Context 0 holds flow A's aggregate and is rebound to flow B, whose
+       flagged header is dropped. B's next segment carries the resync mark and
+       closes first. If the close clears the suspect mark, the held segment
+       opens in the next slot with A's template still valid, and B's data
+       leaves under A's header.
+     - serious
+     - The suspect mark is cleared only by the decision that passes the
+       segment through, never by a close first or a flush.
+     - ``errors``. Message model, ``BUG_CLEAR_MARK_AT_CLOSE``.
+   * - M2
+     - A flush that has waited eight slots and a segment held in P1 after a
+       close first both claim the next slot, and the plan does not say which
+       of them takes it. Either the held segment is overwritten or the flush
+       is lost.
+     - moderate
+     - A flush is never issued into the slot of a held segment. It waits for
+       the next slot and its context stays due.
+     - ``limits``, ``random``. Message and pipeline models.
+   * - M3
+     - A FLUSH write marks context 3 pending. Before the scheduler picks it, a
+       PSH segment of context 3 closes the aggregate and the next segment
+       opens a new one. The pending bit still stands, so the new aggregate,
+       opened after the request, is flushed.
+     - moderate
+     - Every open and every close clears the context's expired and pending
+       bits.
+     - ``limits``. Message model (a flush closes only a due aggregate).
+   * - M4
+     - Flow steering moves a flow from context 1 to context 2 while context 1
+       holds an open aggregate. The flow's next segments leave from context 2
+       before the old aggregate's age flush, so the flow is reordered although
+       the plan says that each flow's segments stay in order.
+     - moderate
+     - None to the design. The interface states that order is kept only while
+       a flow stays on one context, and that the order between packets of
+       the old and the new context is free.
+     - none, the order is free. The message model moves a flow only after its
+       descriptors have left.

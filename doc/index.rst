@@ -10,3 +10,5 @@ alphorn-rsc is the TCP receive-coalescing engine of the NIC, one instance per
 * alphorn-rsc integration notes, for the NIC top
 * Timing constraints, the two modes and their SDC
 * Design review, the faults found in the plan and their fixes
+* Protocol models, the Murphi models of the coalescing protocol and the
+  pipeline

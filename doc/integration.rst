@@ -68,7 +68,7 @@ order. Each must stay asserted for at least its minimum length, with
      - minimum
      - the top must also
    * - ``core_rst_n``
-     - 5.12 ns
+     - 6.00 ns
      - reset the DMA engine with it, because an egress packet in progress is
        cut without ``tlast``. Reset the AXI4-Lite master with it.
    * - ``mac_rst_n``
@@ -82,7 +82,8 @@ order. Each must stay asserted for at least its minimum length, with
 
 The NIC's AXI4-Lite master must therefore be reset by both ``core_rst_n`` and
 ``cfg_rst_n``. In a joint reset, ``cfg_rst_n`` must fall no later than
-``core_rst_n``, so that the register block is reset before the core starts.
+``core_rst_n`` rises, so that the register block is reset before the core
+starts.
 
 ``scan_mode`` is changed only with all three resets asserted and the functional
 clocks stopped. After shift, the block is reset (all three resets, each for

@@ -202,8 +202,9 @@ Ports are listed in the order of the module header.
 ``cfg_clk`` is not a port. The AXI4-Lite ports are timed against it, and a
 master on ``core_clk`` steps with it by ``cfg_phase`` (see the integration
 notes). Every control output (valid, ready, ``tlast``, ``tkeep``, ``tuser``,
-responses, ``cfg_phase``) comes from a flop with reset. No output depends
-combinationally on an input.
+responses, ``cfg_phase``) comes from flops with reset. ``s_axis_tready`` is
+decoded from such flops, and the AXI4-Lite ready and valid outputs are ANDed
+with an output enable flop. No output depends combinationally on an input.
 
 
 Ingress
@@ -224,8 +225,8 @@ beyond 48. The header length is the number of set ``tkeep`` bits over both beats
      - use
    * - [7:0]
      - context index
-     - from flow steering, 0 to ``CONTEXTS`` − 1. A larger index passes the
-       segment through.
+     - from flow steering, 0 to ``CONTEXTS`` − 1 (0 to 63). A larger index
+       passes the segment through.
    * - [23:8]
      - payload length
      - bytes of TCP payload in the host buffer
@@ -328,7 +329,8 @@ An aggregate's header is the template rewritten as the specification, section
 Flush, rewrite and egress, states. A pass-through packet carries its header
 unchanged, with its own single descriptor. Descriptors of an aggregate are in
 arrival order. Packets leave in the order in which they were decided, so the
-segments of each flow leave in arrival order.
+segments of each flow leave in arrival order while the flow stays on one
+context.
 
 ``m_axis_tvalid`` stays high from the first to the last beat of a packet, and
 ``tdata``, ``tkeep``, ``tuser`` and ``tlast`` are held while ``m_axis_tready`` is
@@ -339,8 +341,8 @@ ends a packet early, without ``tlast``.
 AXI4-Lite
 =========
 
-The slave runs on ``cfg_clk``. Addresses are decoded on ``[11:2]``, and
-``[1:0]`` are ignored.
+The slave runs on ``cfg_clk`` and decodes all 12 address bits, so an address
+whose bits ``[1:0]`` are not zero is not in the map.
 
 * ``awready`` and ``wready`` are registered and rise together, for one cycle,
   in the cycle after one in which ``awvalid`` and ``wvalid`` are both high and
@@ -349,11 +351,14 @@ The slave runs on ``cfg_clk``. Addresses are decoded on ``[11:2]``, and
 * ``arready`` is registered and rises for one cycle in the cycle after one in
   which ``arvalid`` is high and no read response is pending. ``rvalid`` with
   ``rdata`` is high from the next cycle until ``rready`` is high.
+* A write therefore takes at least three ``cfg_clk`` cycles from the valid
+  signals to the response handshake, and the next write can be accepted only
+  after ``bvalid`` has fallen. A read likewise takes at least three cycles.
 * The write and read channels are independent. One write and one read can
   complete at the same ``cfg_clk`` edge. A read of a register written at the
   same edge returns the old value.
 * A write updates only the bytes enabled by ``wstrb``. A write with
-  ``wstrb`` zero changes nothing and gets OKAY.
+  ``wstrb`` zero to a writable register changes nothing and gets OKAY.
 * An address not in the map gets SLVERR, and a read of it returns zero. A
   write to a read-only register gets SLVERR and has no effect. Unused bits read
   as zero.
@@ -386,7 +391,7 @@ Register map
      - SEG_LIMIT
      - RW
      - 16
-     - [4:0] segments per aggregate, 1 to 16
+     - [4:0] segments per aggregate, 1 to 16, written with ``wstrb[0]``
    * - 0x008
      - BYTE_LIMIT
      - RW
@@ -396,7 +401,8 @@ Register map
      - AGE_LIMIT
      - RW
      - 64
-     - [11:0] age limit in ticks of 64 ``core_clk`` cycles, 0 acting as 1
+     - [11:0] age limit in ticks of 64 ``core_clk`` cycles, stored as
+       written, 0 acting as 1
    * - 0x010
      - FLUSH
      - WO, reads 0
@@ -407,8 +413,9 @@ Register map
      - STATUS
      - RO
      - 0x500
-     - [7:0] open aggregates, [8] emit buffer empty, [9] a flush is pending,
-       [10] ingress FIFO empty
+     - [7:0] open aggregates (0 to 64), [8] emit buffer empty, [9] an
+       expired or pending bit is set or a picked flush waits, [10] ingress
+       FIFO empty
    * - 0x020
      - SEGMENTS
      - RO
@@ -433,8 +440,8 @@ Register map
      - REBINDS
      - RO
      - 0
-     - segments treated as a new flow (new-flow flag, resync mark, or tuple
-       tag change on a valid template)
+     - segments with a context index below ``CONTEXTS`` treated as a new flow
+       (new-flow flag, resync mark, or tuple tag change on a valid template)
    * - 0x034
      - DROPPED
      - RO
@@ -443,14 +450,15 @@ Register map
 
 Clamping and wrap rules:
 
-* SEG_LIMIT stores 1 for a written field value of 0 and 16 for a value above
-  16. Bits [31:5] are ignored.
+* SEG_LIMIT stores 1 for a written field value of 0 and 16 for a field value
+  from 17 to 31. Bits [31:5] are ignored, so a write of 32 stores 1.
 * BYTE_LIMIT and AGE_LIMIT store any value of their field. AGE_LIMIT reads back
   0 when 0 was written, and acts as 1.
-* A FLUSH write with a context index at or above ``CONTEXTS`` and bit 31 clear
-  has no effect. Bytes not enabled by ``wstrb`` count as zero, and a write with
-  ``wstrb`` zero issues no command. A FLUSH write for a context without an open
-  aggregate has no effect.
+* A FLUSH write flushes every open aggregate when ``wstrb[3]`` is set and
+  bit 31 is 1. Otherwise it flushes the context in [7:0] when ``wstrb[0]`` is
+  set and the index is below ``CONTEXTS``, and it issues no command in every
+  other case. A FLUSH write for a context without an open aggregate has no
+  effect. Every FLUSH write gets OKAY.
 * The six counters are 32 bits and wrap from 2^32 − 1 to 0. The core counters
   are cleared by ``core_rst_n`` and DROPPED by ``mac_rst_n`` (and by
   ``core_rst_n``, which resets the ingress). ``cfg_rst_n`` clears none of them.
@@ -458,8 +466,9 @@ Clamping and wrap rules:
   one segment. An aggregate closed by a FLUSH or age flush counts in
   AGGREGATES.
 * DROPPED crosses from ``mac_clk`` as a Gray code through a two-stage
-  synchronizer on ``cfg_clk``, so a read returns a count at most three
-  ``cfg_clk`` cycles old.
+  synchronizer on ``cfg_clk``, so it lags the ``mac_clk`` count by the two
+  synchronizer stages, and a read returns a count at most three ``cfg_clk``
+  cycles old.
 * STATUS is sampled at the ``cfg_clk`` edge of the read. It reads 0x500 when the
   block is idle after a reset.
 
@@ -480,20 +489,21 @@ No port accepts a transfer while the logic behind it is in reset.
      - on assertion
      - on release
    * - ``mac_rst_n``
-     - ``s_axis_tready`` low within 4 ``mac_clk`` edges. Beats accepted before
+     - ``s_axis_tready`` low within 3 ``mac_clk`` edges. Beats accepted before
        it falls are discarded, and so are the headers in the FIFO. Egress and
        AXI4-Lite go on.
      - ``s_axis_tready`` rises between the fourth and sixth ``mac_clk`` edge.
        The first header carries the resync mark.
    * - ``core_rst_n``
-     - ``m_axis_tvalid`` low within 4 ``core_clk`` edges and ``s_axis_tready``
-       within 4 ``mac_clk`` edges. AXI4-Lite ready and valid outputs low
-       within 5 ``core_clk`` edges. ``cfg_phase`` low from the fourth
-       ``core_clk`` edge, and ``cfg_clk`` stopped from the sixth at the latest.
-     - The divider restarts at ``core_clk`` edge r, between the fourth and
-       fifth, and ``cfg_phase`` is 1 in the cycle ending at edge r+1. The core
-       works from edge r+5. ``s_axis_tready`` rises between the fourth and
-       sixth ``mac_clk`` edge. AXI4-Lite outputs can rise from edge r+7.
+     - ``m_axis_tvalid`` low within 5 ``core_clk`` edges and ``s_axis_tready``
+       within 3 ``mac_clk`` edges. AXI4-Lite ready and valid outputs low
+       within 6 ``core_clk`` edges. ``cfg_phase`` low from the sixth
+       ``core_clk`` edge, and ``cfg_clk`` stopped from the seventh at the
+       latest.
+     - The divider restarts at ``core_clk`` edge r, the fifth or sixth, and
+       ``cfg_phase`` is 1 in the cycle ending at edge r+1. The core works from
+       edge r+7. ``s_axis_tready`` rises between the fourth and sixth
+       ``mac_clk`` edge. AXI4-Lite outputs can rise from edge r+7.
    * - ``cfg_rst_n``
      - AXI4-Lite ready and valid outputs low, and register values at reset,
        within 4 ``cfg_clk`` edges (8 ``core_clk`` edges). Ingress and egress
@@ -542,8 +552,9 @@ Where requests meet
        once, unless its own segment closes it first. Aggregates opened later are
        not flushed. Segments keep flowing. A flush waits at most eight slots,
        so with ``m_axis_tready`` high all marked aggregates are closed within
-       9 × ``CONTEXTS`` slots (1,152 ``core_clk`` cycles at 64 contexts), and
-       STATUS[9] then reads 0.
+       9 × ``CONTEXTS`` slots (1,152 ``core_clk`` cycles at 64 contexts).
+       STATUS[9] then reads 0 unless an aggregate has expired or a new
+       FLUSH write has been taken since.
    * - two closes in consecutive slots
      - Both packets are sent, in decision order. If the emit buffer has no free
        entry, the second waits in P1. For one context the second close can
@@ -557,6 +568,13 @@ Where requests meet
        together with the segment, and a close leaves the flush with nothing to
        do. Either way every descriptor
        leaves once and in order.
+   * - a flow moved to another context
+     - The block keeps a flow's order only while flow steering keeps the flow
+       on one context. An aggregate left open on the old context leaves on its
+       own close or flush, so the order between the flow's packets from the
+       old and the new context is free. Where the order matters, flow
+       steering must not move a flow until its packets from the old context
+       have left.
    * - reset during an ingress transfer
      - ``mac_rst_n`` or ``core_rst_n`` discards the partial header and every
        header in the FIFO. If the source resumes inside a header, the block

@@ -81,7 +81,7 @@ The following are checked when a packet leaves:
      - design
    * - contexts, flows
      - 2, 2
-     - 128, any
+     - 64, any
    * - sequence numbers
      - 4 values
      - 2^32
@@ -161,7 +161,7 @@ Checked properties:
      - design
    * - contexts
      - 2
-     - 128
+     - 64
    * - descriptor banks (lanes)
      - 2
      - 8

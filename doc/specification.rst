@@ -76,11 +76,11 @@ block, and is read and written over AXI4-Lite.
 SRAMs, clock gates, clock muxes, the divider and synchronizers sit behind the
 wrappers ``rsc_sram_256x128``, ``rsc_sram_256x64``, ``rsc_regfile_128x64``,
 ``rsc_clock_gate``, ``rsc_clock_mux``, ``rsc_clock_divider``, ``rsc_sync`` and
-``rsc_reset_sync``. The sizing parameter ``CONTEXTS`` sets the scheduler arrays and the context
-index width. It may lie between 64 and 128 and is 64 in this design, chosen
-from the first synthesis (83,400 cells at 128 contexts against a planned
-50,000; see the run records). The memories keep their sizes whatever its
-value, so rows of contexts 64 to 127 are unused.
+``rsc_reset_sync``. The sizing parameter ``CONTEXTS`` sets the scheduler arrays
+and the context index width. It may lie between 64 and 128 and is 64 in this
+design, chosen from the first synthesis (83,400 cells at 128 contexts against a
+planned 50,000; see the run records). The memories keep their sizes whatever
+its value, so rows of contexts 64 to 127 are unused.
 
 
 Clocks
@@ -114,13 +114,12 @@ Clocks
 ``cfg_clk`` and ``core_clk`` are synchronous, and every path between them is
 timed, with no exception. The divider is a flop toggling on ``core_clk``,
 followed by a clock buffer cell inside ``rsc_clock_divider``, and the generated
-clock is defined on that buffer's output. ``cfg_phase`` is a registered
-``core_clk`` output equal to the divider state. It is 1 in the ``core_clk``
-cycle at whose end a ``cfg_clk`` rising edge occurs, and 0 during a core
-reset. Register values reach the
-core as timed paths without synchronizers. The only asynchronous crossings are
-the header FIFO pointers, the dropped-transfer count (Gray-coded, ``mac_clk``
-to ``cfg_clk``) and the resets.
+clock is defined on that buffer's output. ``cfg_phase`` is a ``core_clk`` flop
+set from the divider state. It is 1 in the ``core_clk`` cycle at whose end a
+``cfg_clk`` rising edge occurs, and 0 while a core reset holds the divider.
+Register values reach the core as timed paths without synchronizers. The only
+asynchronous crossings are the header FIFO pointers, the dropped-transfer count
+(Gray-coded, ``mac_clk`` to ``cfg_clk``) and the resets.
 
 Each functional clock passes a scan clock mux (``rsc_clock_mux``). With
 ``scan_mode`` high every branch is driven by ``scan_clk``.
@@ -200,34 +199,52 @@ follows.
   inside the setup window of the first edge).
 * It releases after at most five edges (four, plus one for the same reason),
   and never before four.
-* The logic behind it is cleared at the next edge after it asserts, so at most
-  four edges after the input falls.
+* Logic that takes the output directly as its reset is cleared at the next
+  edge, so at most four edges after the input falls. This holds for the
+  ``mac_clk`` domain, both sides of the header FIFO and the register values.
+
+The rest of the core domain takes its reset through one more ``core_clk`` flop
+(``core_reset``), which also sequences the divider, so it is cleared at most
+five edges after ``core_rst_n`` falls.
 
 Core release order
 ------------------
 
 The divider and the rest of the core domain have separate resets, both derived
-from the ``core_clk`` synchronizer of ``core_rst_n``.
+from the ``core_clk`` synchronizer of ``core_rst_n``. Let edge s be the
+``core_clk`` edge after which the synchronizer output asserts (the second or
+third after ``core_rst_n`` falls).
 
-* On assertion, the core domain is reset as soon as the synchronizer output
-  asserts. The divider's reset follows two ``core_clk`` cycles later, and the
-  divider is held from the third edge. ``cfg_clk`` therefore delivers at least
-  one more rising edge after the core synchronizer asserts, and the AXI4-Lite
-  channel state, which takes the core reset as a timed ``core_clk`` to
-  ``cfg_clk`` signal, is cleared at that edge.
-* On release, the divider starts first, at the edge after which the
-  synchronizer output releases (edge r). ``cfg_clk`` rises at edges r+1 and
-  r+3 with the core domain still in reset, so the register block is clocked
-  in reset twice. The rest of the core domain is released four ``core_clk``
-  cycles after the divider (DIVIDER_LEAD = 4), and works from edge r+5.
-* ``cfg_phase`` is cleared with the core domain, so it is 0 from the fourth
-  ``core_clk`` edge after ``core_rst_n`` falls, and it follows the divider
-  again from the restart (1 in the cycle ending at edge r+1).
-* The AXI4-Lite channel leaves reset at the first ``cfg_clk`` edge after the
-  core domain is released (r+5). Its output enable is set one ``cfg_clk``
-  cycle after the channel's reset releases (r+7), and the ready and valid
-  outputs are ANDed with it. They therefore stay low until the register block
-  has been clocked in reset and released.
+* On assertion, ``core_reset`` asserts after edge s+1 and the core domain is
+  cleared at edge s+2. The divider's reset asserts after edge s+3, three
+  cycles after the synchronizer output and two after ``core_reset``, and the
+  divider is held from edge s+4. The divider still toggles at edges s+2 and
+  s+3, so ``cfg_clk`` delivers exactly one rising edge with ``core_reset``
+  asserted. The AXI4-Lite channel state and output enable, which take
+  ``core_reset`` as a timed ``core_clk`` to ``cfg_clk`` signal, are cleared
+  at that edge.
+* On release, the divider starts first. Its reset releases at edge r, the
+  ``core_clk`` edge after the one at which the synchronizer output releases,
+  so r is the fifth or sixth edge after ``core_rst_n`` rises. ``cfg_clk``
+  rises at edges r+1, r+3 and r+5 with the core domain still in reset, so the
+  register block is clocked in reset three times. ``core_reset`` releases
+  DIVIDER_LEAD = 6 ``core_clk`` cycles after the divider, at edge r+6, and the
+  core domain works from edge r+7.
+* ``cfg_phase`` is cleared at edge s+3, so it is 0 from the sixth
+  ``core_clk`` edge after ``core_rst_n`` falls at the latest. It follows the
+  divider again from the restart (1 in the cycle ending at edge r+1).
+* The AXI4-Lite channel and its output enable leave reset at edge r+7, the
+  first ``cfg_clk`` edge after ``core_reset`` releases. The ready and valid
+  outputs are ANDed with the enable, so they stay low until the register
+  block has been clocked in reset and released. The enable adds no cycle,
+  since the flops behind the ready and valid outputs are cleared by the same
+  reset, but it is kept as a second guard on the outputs.
+
+Six cycles of lead are needed for a register reset that starts while the
+divider is held. The ``cfg_rst_n`` synchronizer then needs three ``cfg_clk``
+edges after the restart (r+1 to assert its first plain stage, r+3 to assert
+its output, r+5 to clear the register values), and all three must come
+before the core reads the values at r+7.
 
 Minimum lengths
 ---------------
@@ -255,43 +272,40 @@ leave reset and read a pointer from before the reset. ``core_clk`` and
      - 4 ``mac_clk``, 4 ``core_clk``
      - 5.12 ns
    * - ``core_rst_n``
-     - core domain cleared at the fourth edge. AXI4-Lite channel state and
-       output enable cleared by the ``cfg_clk`` edge at or before the fifth
+     - core domain cleared at the fifth edge. AXI4-Lite channel state and
+       output enable cleared by the ``cfg_clk`` edge at or before the sixth
        ``core_clk`` edge, before the divider stops. Ingress and FIFO write
        side cleared at the fourth ``mac_clk`` edge.
-     - 5 ``core_clk`` (including one ``cfg_clk`` edge), 4 ``mac_clk``
-     - 5.12 ns
+     - 6 ``core_clk`` (including one ``cfg_clk`` edge), 4 ``mac_clk``
+     - 6.00 ns
    * - ``cfg_rst_n``
      - register values, channel state and output enable cleared at the
        fourth ``cfg_clk`` edge
      - 4 ``cfg_clk`` (8 ``core_clk``)
      - 8.00 ns
    * - all three together
-     - as for ``core_rst_n``, and at least two ``cfg_clk`` edges after
-       ``cfg_rst_n`` falls before the divider stops (see below)
-     - 5 ``core_clk``, 4 ``mac_clk``
-     - 5.12 ns
+     - as for ``core_rst_n``. The register values are cleared by edge r+5
+       after the restart at the latest (see below).
+     - 6 ``core_clk``, 4 ``mac_clk``
+     - 6.00 ns
 
 The minimum in ns is the longest of the cycle counts at the specified periods
-(4 × 1.28 ns for ``mac_clk``, 5 × 1.0 ns for ``core_clk``, 4 × 2.0 ns for
-``cfg_clk``). The minimum-length tests hold ``mac_rst_n``, ``core_rst_n`` and a
-joint reset for 5.2 ns and ``cfg_rst_n`` for 8.1 ns, just above the figures,
-which leaves the last edge its setup time.
+(4 × 1.28 ns for ``mac_clk``, 6 × 1.0 ns for ``core_clk``, 4 × 2.0 ns for
+``cfg_clk``). The minimum-length tests hold ``mac_rst_n`` for 5.2 ns,
+``core_rst_n`` and a joint reset for 6.1 ns and ``cfg_rst_n`` for 8.1 ns, just
+above the figures, which leaves the last edge its setup time.
 
-In a joint reset ``cfg_clk`` stops before the ``cfg_clk`` synchronizer of
-``cfg_rst_n`` can clear the register values. The divider runs for at least
-four ``core_clk`` edges after ``core_rst_n`` falls, so if ``cfg_rst_n`` falls no
-later than ``core_rst_n``, at least two ``cfg_clk`` edges pass it into the
-synchronizer's third stage before the divider stops. After the restart, the
-first ``cfg_clk`` edge (r+1) asserts the synchronizer output if it is not yet
-asserted, and the second (r+3) clears the register values at the latest,
-before the core domain works at r+5. This holds whether ``cfg_rst_n`` is
-released before, with or after ``core_rst_n``.
-``cfg_rst_n`` must therefore fall no later than ``core_rst_n`` in a joint
-reset. If it first falls while the divider is already held, the register
-values are cleared at the third ``cfg_clk`` edge after the restart (r+5), and
-the core works for one ``core_clk`` cycle with the values held before the
-reset.
+In a joint reset ``cfg_clk`` can stop before the ``cfg_clk`` synchronizer of
+``cfg_rst_n`` has cleared the register values. The synchronizer's
+asynchronous stages hold the assertion while the clock is stopped, whether or
+not ``cfg_rst_n`` is still low, and every ``cfg_clk`` edge before the stop
+only moves it further. After the restart, edges r+1, r+3 and r+5 therefore
+clear the register values at the latest at r+5, before the core works at r+7.
+This holds whenever ``cfg_rst_n`` falls no later than ``core_rst_n`` rises,
+and whether it is released before, with or after ``core_rst_n``. A
+``cfg_rst_n`` that first falls after ``core_rst_n`` rises acts as a register
+reset alone, and the core may work for some cycles with the values held
+before it.
 
 The reaction of each output to each reset, in cycles, is given in the
 interface specification, section Resets at the ports.
@@ -374,11 +388,17 @@ Every change to an aggregate (append, open, close) is decided at P1, one
 operation per slot, and each decision sees the effect of every earlier one.
 Descriptor banks are written only in A cycles and read for flushes only in B
 cycles. P1 decides an action that pushes an entry only when an entry is free,
-and the pipeline otherwise stalls with the operation held in P1.
+and the pipeline otherwise stalls with the operation held in P1. P1 counts
+the free entries after the push of the previous slot. Pushes happen only in
+A cycles, so the count seen in the B cycle is exact.
 
+The pop is decided combinationally in the A cycle from the FIFO's valid
+output, CTRL.enable, a held segment, an injected flush and ordering rule 5.
 Age and register flushes are injected into slots in which P0 has nothing to
-pop. A flush that has waited eight slots takes the next slot, and P0 does not
-pop in it.
+pop, which includes every slot while CTRL.enable is 0. A flush that has
+waited eight slots takes the next slot, and P0 does not pop in it. A flush is
+never issued into the slot of a segment held after a close first. It waits
+for the next slot, and its context stays due.
 
 Same-context bypass
 -------------------
@@ -394,8 +414,16 @@ S's next state or the register file data for all 192 bits, and the registered
 compare replaces the compare against the register file. An operation two
 slots later reads the written row normally.
 
+The bypass register keeps the next state of the last decision that wrote a
+context until the next such decision. The match must be set for an operation
+whose context was written by the decision in the slot just before. A match
+with an older decision is harmless, because the register file then returns
+the same state. An operation stalled in P1 keeps its read data and its match.
+
 A segment held in P1 after a close first is decided again in the next slot
-with the state that its own close left.
+with the state that its own close left. It reads the register file again in
+that slot, in the cycle in which its own close writes the row, so the match
+selects the bypass.
 
 Actions
 -------
@@ -453,17 +481,24 @@ At P1 the first row whose condition holds is taken.
 A segment with the new-flow flag is therefore always passed through, and the
 next coalescable segment of the flow opens the aggregate and writes the
 template. Rebinding thus runs at the pass-through rate. The template is never
-written from a SYN. A segment is in sequence when its sequence number equals
-the state's next sequence number. The IP length of an aggregate is its IP
-header, TCP header and payload bytes together (the IPv6 header's 40 bytes
-included). The segment limit is compared with at least, so a limit lowered
-during an aggregate closes it at its next segment. An open aggregate never
-holds more than 16 descriptors.
+written from a SYN. The layout flags are part of the tuple tag, so a segment
+whose layout differs from the template's (VLAN tag, IP version, timestamp
+option) is rebound in the same way. A segment is in sequence when its sequence
+number equals the state's next sequence number. The IP length of an aggregate
+is its IP header, TCP header and payload bytes together (the IPv6 header's 40
+bytes included). The segment limit is compared with at least, so a limit
+lowered during an aggregate closes it at its next segment. An open aggregate
+never holds more than 16 descriptors.
 
-A flush operation closes its context's aggregate if, when it is decided, the
-aggregate is open and the context's expired or pending bit is still set.
-Otherwise it does nothing. Any close clears both bits, so a flush never closes
-an aggregate opened after it was requested.
+A flush operation closes its context's aggregate if the aggregate is open
+when the flush is decided, and otherwise does nothing. The scheduler picks
+only a context whose aggregate is open and whose expired or pending bit is
+set, and it drops the picked flush if any decision opens or closes that
+context before the flush is issued. The check includes the decision whose
+state is written in the issue cycle, and no other decision lies between the
+issue and the flush's own decision. Every open and every close clears the
+context's expired and pending bits, so a flush never closes an aggregate
+opened after it was requested.
 
 Coalescable segments
 --------------------
@@ -597,33 +632,39 @@ Flush scheduler
 
 An age tick is 64 ``core_clk`` cycles, counted from the release of the core
 reset. The age stamp of a context is the tick count at which its aggregate
-opened, and its age is the number of ticks since, modulo 4,096. Every open
-aggregate is compared with ``AGE_LIMIT`` once a tick, and its expired bit is set
-at the first compare at which its age is at least the limit (a limit of 0
-acts as 1). The bit is therefore set between ``AGE_LIMIT`` and ``AGE_LIMIT`` + 1
-ticks after the open. It stays set until the aggregate closes, so the wrap of
-the stamp cannot hide an expiry and an aggregate cannot stay open for ever
-under saturated ingress.
+opened, and its age is the number of ticks since, modulo 4,096. The expiry
+check compares eight contexts a cycle with ``AGE_LIMIT`` (a limit of 0 acts
+as 1), so every context is compared once in ``CONTEXTS``/8 = 8 cycles. The
+expired bit of an open aggregate is set at the first compare at which its age
+is at least the limit. An aggregate whose open is written in cycle t reaches
+age L at a tick boundary between 64L − 63 and 64L cycles later, so its
+expired bit is set between cycles t + 64L − 63 and t + 64L + 8. The bit stays
+set until the aggregate closes, so the wrap of the stamp cannot hide an
+expiry and an aggregate cannot stay open for ever under saturated ingress.
 
 A FLUSH register write for one context sets that context's pending bit if it
 has an open aggregate. A write with bit 31 set sets the pending bit of every
 context that has an open aggregate when the scheduler takes the command.
 Aggregates opened later are not flushed by it. The scheduler takes each write
-once, in one ``core_clk`` cycle, and a close decided in the same cycle clears
-the bit that the write sets.
+once, at the first ``core_clk`` edge that sees the command, and a close
+written in the same cycle clears the bit that the write sets.
 
 The scheduler picks among contexts with the expired or pending bit set by
 round robin, starting after the context it picked last, and injects one flush
-operation per pick as described under Pipeline. STATUS shows whether any
-pending bit is set.
+operation per pick as described under Pipeline. STATUS[9] is set while any
+expired or pending bit is set or a picked flush waits to be issued.
 
 When the pipeline pops a FIFO entry that carries the resync mark, every
 context's suspect bit is set. The marked segment and each context's next
-segment are decided as if they carried the new-flow flag, which clears the
-context's suspect bit. Each such segment is counted as a rebind. The mark
-guards against a lost new-flow flag. After a mac reset or a dropped transfer,
-a new flow's flagged first header may be missing, and a 10-bit tag alone
-would let one flow's data leave under another flow's header one time in 1,024.
+segment are decided as if they carried the new-flow flag. The suspect bit is
+cleared by the decision that passes that segment through, and never by a close
+first ahead of it or by a flush. A segment held after a close first therefore
+still carries the mark in its second slot and cannot open under the old
+template. Each such segment with a context index below ``CONTEXTS`` is counted
+as a rebind. The mark guards against a lost new-flow flag. After a mac reset or
+a dropped transfer, a new flow's flagged first header may be missing, and a
+10-bit tag alone would let one flow's data leave under another flow's header
+one time in 1,024.
 
 
 Memories
@@ -658,8 +699,11 @@ Memories
 
 The template is kept for the flow and reused by its following aggregates. The
 rewriter fills every field that changes. Bytes 90 to 95 of the template hold
-the layout code (the offsets and lengths of the layers), which the rewriter
-uses in place of a second parse. A fakeram's read data is captured in flops in
+the 48-bit layout code, which the rewriter uses in place of a second parse.
+It holds the VLAN, IPv6 and timestamp flags, six 7-bit fields (L3 offset, L4
+offset, header length, TSval offset, IP header length and TCP header length)
+and 3 spare bits. The TSval offset is 0 for a header without the timestamp
+option. A fakeram's read data is captured in flops in
 the cycle after the read, and descriptor read data is valid two cycles after
 the request. The kit's register file model has the wrong ports, so the block
 uses its own model of ``fakeregfile_128x64``, with a read port and a write
@@ -674,9 +718,13 @@ These rules are checked by the protocol models and by the testbench.
 1. Descriptors are written one slot late (cycle 4), so a close reads row 2c
    (cycle 3) before an aggregate opened in the same or the next slot writes
    it. The closing segment's own descriptor goes from the pipeline straight
-   into its emit entry. Row 2c reads have priority over row 2c+1 reads, and the
-   row 2c+1 read of a close is done before the context's ninth descriptor of a
-   later aggregate can be written.
+   into its emit entry. The row 2c read of a close is never delayed. It takes
+   the B cycle after the push, which is always free of other row 2c reads
+   because at most one entry is pushed a slot. Row 2c+1 reads are served
+   oldest first in B cycles without a row 2c read. One waits behind at most
+   four others (five entries), while a later aggregate of the same context
+   needs eight appends, each of which leaves its B cycle free, before it
+   writes row 2c+1, so the read comes first.
 2. The rewriter owns the template port and serves reads and writes in
    decision order, so a template write never passes an earlier flush of the
    same context.
@@ -684,17 +732,28 @@ These rules are checked by the protocol models and by the testbench.
    either the descriptors, a pass-through header or a template write. Every
    operation pushes at most one entry.
 4. Egress packets leave in decision order, so each flow's segments stay in
-   order.
+   order while flow steering keeps the flow on one context. When a flow is
+   moved to another context, the order between its packets from the old and
+   the new context is free.
 5. P0 holds the pop while a flush forced by the head segment could not put its
    first header beat out within 12 cycles of the pop.
 
 Rule 5 rests on the unloaded latency L of the section Budgets, which is at
-most 10 cycles. Let B be the backlog, the number of cycles from the head's pop
-until the egress would have sent the last beat of every entry already pushed,
-with ``m_axis_tready`` high and each entry's first header beat no earlier than
-L cycles after its own issue. Let n be the egress beats of the entry that the
-operation in P2 pushes (0 to 4). That operation was issued two cycles before
-the head, so its beats start no earlier than cycle L − 2 and no
+most 10 cycles, so an entry's first header beat leaves no earlier than
+L − 2 = 8 cycles after its push. The backlog B is counted in cycles from the
+head's pop and is the larger of two counts kept by the core.
+
+* W is the number of cycles until the egress has sent every entry already
+  pushed, with ``m_axis_tready`` high and no entry starting earlier than 8
+  cycles after its push. A push of n beats sets it to max(W, 8) + n − 1 for
+  the next cycle, and it otherwise counts down by one a cycle to zero. It
+  saturates at 63.
+* Q is the number of beats pushed and not yet taken by the egress, including
+  a packet held by a low ``m_axis_tready``, which W does not see.
+
+Let n be the egress beats of the entry that the operation in P2 pushes in the
+head's pop cycle (0 to 4). That operation was issued two cycles before the
+head, so its beats start no earlier than cycle L − 2 and no
 later than cycle max(B, L − 2) counted from the head's pop. A flush forced by
 the head puts its first beat out in cycle max(L, max(B, L − 2) + n). With L at
 most 10 and n at most 4, L − 2 + n is at most 12, so the flush meets 12 cycles
@@ -795,13 +854,13 @@ Throughput
 
 The egress sends one beat a cycle, and a packet of n descriptors takes 2 +
 ceil(n/8) beats. When three or more contexts close in consecutive slots, the
-closes are therefore limited to one per 2 + ceil(n/8) cycles (four cycles at
-16 descriptors), rule 5 holds the pop, and ``s_axis_tready`` can fall at line
+closes are therefore limited to one per 2 + ceil(n/8) cycles (four cycles at 16
+descriptors), rule 5 holds the pop, and ``s_axis_tready`` can fall at line
 rate. Three or more flows sent round robin with equal segment limits close in
 this way once per aggregate, which costs up to 2 more cycles per close at 16
-descriptors, or up to 2.125 cycles a segment on average. This is a limitation of the design. Spreading
-the closes over time would change the aggregate sizes that the host sees, so
-it is not done.
+descriptors, or up to 2.125 cycles a segment on average. This is a limitation
+of the design. Spreading the closes over time would change the aggregate sizes
+that the host sees, so it is not done.
 
 Forced flush latency
 --------------------
@@ -841,15 +900,15 @@ Header FIFO depth
 -----------------
 
 The FIFO holds four whole headers (768 header bits, 96 ``tuser`` bits, the
-7-bit length and the resync mark, 872 bits in all). A write becomes visible to P0 after two or three ``core_clk``
-edges, P0 waits up to one cycle for an A cycle, and the pop becomes visible to
-the write side after two or three ``mac_clk`` edges, which makes a round trip
-of six to seven ``mac_clk`` cycles. At line rate a header takes two ``mac_clk``
-cycles, so four entries (eight cycles) cover the round trip.
-``s_axis_tready`` is decoded from the write pointer and the synchronized read
-pointer flops without a further register, and beat 0 of the next header is
-held in the assembly register while the FIFO is full, so a full FIFO costs no
-line-rate cycle.
+7-bit length and the resync mark, 872 bits in all). A write becomes visible to
+P0 after two or three ``core_clk`` edges, P0 waits up to one cycle for an A
+cycle, and the pop becomes visible to the write side after two or three
+``mac_clk`` edges, which makes a round trip of six to seven ``mac_clk`` cycles.
+At line rate a header takes two ``mac_clk`` cycles, so four entries (eight
+cycles) cover the round trip. ``s_axis_tready`` is decoded from the write
+pointer and the synchronized read pointer flops without a further register, and
+beat 0 of the next header is held in the assembly register while the FIFO is
+full, so a full FIFO costs no line-rate cycle.
 
 Bypass loop
 -----------
@@ -916,8 +975,11 @@ Size estimate
      - 20,800
      - 53,000
 
-The counts are estimates before repair, and are replaced by the first
-synthesis count before the outline is fixed.
+The counts are the estimate before repair at 128 contexts. The first
+synthesis at 128 contexts gave 83,426 cells and 20,421 flops, and
+``CONTEXTS`` was set to 64, which halves the flush scheduler's per-context
+flops and its expiry scan. The synthesis count at 64 contexts replaces the
+estimate before the outline is fixed.
 
 
 Floorplan
@@ -1178,24 +1240,48 @@ insertion-delay, skew, SLVT share, hold-buffer area and utilization checks.
 Protocol models
 ===============
 
-Two Murphi models, run by ``make model``, check the coalescing protocol before
-its RTL. Both check ownership, data, order and deadlock at the smallest size at
-which requests collide.
+Two Murphi models check the coalescing protocol at the smallest size at which
+requests collide. ``make model`` compiles them with rumur, builds the C with
+``-O2 -mcx16`` and runs each under a limit of 300 s on four threads, outside
+CI. Fields without meaning (an empty FIFO slot, the state of a closed context,
+a descriptor already read) are undefined, so any read of them is an error.
+Deadlock is checked as a liveness property: a state with nothing decided,
+queued or pending stays reachable.
 
-The message model covers two contexts and two flows, a FIFO of two headers,
-segments with and without the new-flow flag, PSH, out-of-sequence and tag
-changes, age and FLUSH requests and a dropped header with its resync mark. A
-message that a state does not expect is an error. It checks that every
-descriptor belongs to exactly one packet, that each flow's descriptors leave
-in order, that no packet carries another flow's header, and that no request
-waits for ever.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
 
-The pipeline model follows P0 to P2, the bypass, the emit buffer, the A and B
-bank phases and the template port cycle by cycle, with the action table and
-rule 5, and with only the stalls and bypasses stated here. It checks ordering
-rules 1 to 5, that no register file read of a row being written is used, and
-that no stall can last for ever.
+   * - model
+     - what it checks
+     - size and run
+   * - message model
+     - Decisions one action at a time, with the action table, rebinding,
+       resync mark, age and FLUSH requests, emit buffer, template store and
+       egress. Every descriptor leaves once, in pop order, under its own
+       flow's template. A flush closes only a due aggregate. A message that a
+       state does not expect is an error.
+     - 2 contexts, 2 flows, 4 sequence numbers, segment limit 2, FIFO 2, emit
+       buffer 2, 5 segments per run. 2,154,938 states in 28 s.
+   * - pipeline model
+     - P0 to P2 and the append cycle by cycle, with the state register file,
+       the bypass, descriptor banks in A and B cycles, emit buffer and
+       template port. Ordering rules 1 to 4, no use of a register file read of
+       a row being written, no stale state.
+     - 2 contexts, 2 banks, segment limit 4, emit buffer 3, 8 operations per
+       run, 1-bit sequence numbers. 2,966,390 states in 82 s.
 
-What each model leaves out, what its writer had to decide, and the
-counterexamples found, each of which becomes a bench test, are recorded in
-this section from the runs of ``make model``. No run is recorded yet.
+The message model leaves out the byte limit and coalescing enable, which take
+the same paths as an out-of-sequence and a non-coalescable segment, as well as
+resets, timing and rule 5. The pipeline model leaves out rule 5, the
+eight-slot wait of a flush, the two port cycles of the template rows, the
+rewriter stages, the capture cycle of the bank read data and the FIFO, and
+reduces the expired and pending bits to the choice of any open context. It was
+run with three emit entries, not five, because three already take 82 s.
+
+The rules that the models needed are stated in this specification (suspect
+mark, stale flush, held slot, bypass, row reads, free entry count, flows moved
+between contexts). Each model has broken variants that must end in an error
+trace, and each trace is a directed case of a bench run, listed in the design
+review. The models, their variants and the traces are described in the
+document Protocol models.

@@ -202,8 +202,9 @@ module rsc_pipeline
   assign csum_ok = fifo_entry.tuser[TU_CSUM_OK];
   assign descriptor = {fifo_entry.tuser[TU_ADDR_LSB +: 48], payload_len};
 
+  // the sender's header length must equal the parsed one, else the template and the rewrite disagree
   logic coalescable;
-  assign coalescable = (ipv4_ok | ipv6_ok) & tcp_ok & (payload_len != 16'd0) & csum_ok;
+  assign coalescable = (ipv4_ok | ipv6_ok) & tcp_ok & (payload_len != 16'd0) & csum_ok & (fifo_entry.hdr_len == layout.hdr_len);
 
   // layout code
   layout_t layout;
@@ -434,10 +435,10 @@ module rsc_pipeline
     rsc_regfile_128x64 state_file (
       .clk(clk),
       .rd_en(slot & issue_valid & issue_in_range),
-      .rd_addr(issue_ctx[CTX_W-1:0]),
+      .rd_addr(7'(issue_ctx[CTX_W-1:0])),
       .rd_data(file_read[64 * f +: 64]),
       .wr_en(state_write_p2),
-      .wr_addr(bypass_ctx),
+      .wr_addr(7'(bypass_ctx)),
       .wr_data(bypass_state[64 * f +: 64])
     );
   end
