@@ -72,7 +72,7 @@ module rsc_egress
       case (beat)
         BEAT_HEADER_LOW: beat <= BEAT_HEADER_HIGH;
         BEAT_HEADER_HIGH: beat <= BEAT_ROW0;
-        BEAT_ROW0: beat <= beat_last ? BEAT_HEADER_LOW : BEAT_ROW1;
+        BEAT_ROW0: beat <= beat_t'(beat_last ? BEAT_HEADER_LOW : BEAT_ROW1);
         default: beat <= BEAT_HEADER_LOW;
       endcase
     end

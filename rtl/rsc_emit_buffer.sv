@@ -76,8 +76,10 @@ module rsc_emit_buffer
   logic [2:0] push_beats;
   logic [2*LANES-1:0] push_lanes;
   logic [63:0] push_lane_data [2*LANES];
+  logic [HDR_W-1:0] push_header;
 
   assign push_stored = emit_req.state.seg_count - 5'(emit_req.own_desc_valid);
+  assign push_header = emit_req.header;
 
   always_comb begin
     case (emit_req.kind)
@@ -95,7 +97,7 @@ module rsc_emit_buffer
         push_lane_data[l] = emit_req.own_desc;
       end else if (l < PASS_DESC_LANE) begin
         push_lanes[l] = 1'b1;
-        push_lane_data[l] = emit_req.header[64*l +: 64];
+        push_lane_data[l] = push_header[64*l +: 64];
       end else begin
         push_lanes[l] = (l == PASS_DESC_LANE) && (emit_req.kind == EMIT_PASS);
         push_lane_data[l] = emit_req.own_desc;

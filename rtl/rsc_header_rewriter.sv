@@ -160,10 +160,6 @@ module rsc_header_rewriter
     return sum[16] ? sum_plus_one : sum[15:0];
   endfunction
 
-  function automatic layout_t layout_of(input logic [LAYOUT_BITS-1:0] code);
-    return layout_t'(code);
-  endfunction
-
   function automatic logic [15:0] get16(input logic [HDR_W-1:0] header, input int b);
     return {header[8*b +: 8], header[8*(b+1) +: 8]};
   endfunction
@@ -195,14 +191,24 @@ module rsc_header_rewriter
   localparam int ROW1_TREE = 2;
   localparam int ROW0_TREE = 3;
   localparam int IP_TREE = 4;
-  localparam int TREE_OPERANDS [TREES] = '{7, 4, ROW1_WORDS + 6, ROW0_WORDS + 2, IP_WORDS + 1};
+
+  function automatic int tree_operands(input int tree);
+    case (tree)
+      STATE_TREE: return 7;
+      TS_TREE: return 4;
+      ROW1_TREE: return ROW1_WORDS + 6;
+      ROW0_TREE: return ROW0_WORDS + 2;
+      default: return IP_WORDS + 1;
+    endcase
+  endfunction
+
   localparam int MAX_OPERANDS = 32;
 
   logic [15:0] tree_input [TREES][MAX_OPERANDS];
   logic [31:0] tree_sum [TREES];
 
   for (genvar t = 0; t < TREES; t++) begin : g_tree
-    localparam int OPERANDS = TREE_OPERANDS[t];
+    localparam int OPERANDS = tree_operands(t);
     localparam int DEPTH = tree_depth(OPERANDS);
 
     for (genvar level = 0; level <= DEPTH; level++) begin : g_level
@@ -343,7 +349,7 @@ module rsc_header_rewriter
   logic [2:0] s1_entry;
   logic [7:0] s1_ctx;
   ctx_state_t s1_state;
-  logic [LAYOUT_BITS-1:0] s1_layout;
+  layout_t s1_layout;
   logic [ROW_BITS-1:0] s1_low;
   logic [ROW_BITS-1:0] s1_high;
   logic s1_meta_gclk;
@@ -454,7 +460,7 @@ module rsc_header_rewriter
     s2_entry <= s1_entry;
     s2_ctx <= s1_ctx;
     s2_count <= s1_count;
-    s2_pass_len <= layout_of(s1_layout).hdr_len;
+    s2_pass_len <= s1_layout.hdr_len;
     s2_seq <= s1_seq;
     s2_ack <= s1_state.last_ack;
     s2_window <= s1_state.last_window;
@@ -473,7 +479,10 @@ module rsc_header_rewriter
   end
 
   // S2 work: layout, lengths and the row 1 part of the TCP checksum
-  logic [LAYOUT_BITS-1:0] s2_layout;
+  // offsets and spare bits of the stored layout code are not needed here
+  /* verilator lint_off UNUSEDSIGNAL */
+  layout_t s2_layout;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic s2_ipv6;
   logic s2_has_ts;
   logic [6:0] s2_tcp_hdr_len;
@@ -485,12 +494,12 @@ module rsc_header_rewriter
   logic [15:0] s2_ip_length;
 
   assign s2_layout = s2_high[ROW_BITS-1 -: LAYOUT_BITS];
-  assign s2_ipv6 = layout_of(s2_layout).ipv6;
-  assign s2_has_ts = layout_of(s2_layout).has_ts;
-  assign s2_tcp_hdr_len = layout_of(s2_layout).tcp_hdr_len;
-  assign s2_ip_hdr_len = layout_of(s2_layout).ip_hdr_len;
-  assign s2_hdr_len = layout_of(s2_layout).hdr_len;
-  assign s2_code = {layout_of(s2_layout).vlan, s2_ipv6, s2_has_ts};
+  assign s2_ipv6 = s2_layout.ipv6;
+  assign s2_has_ts = s2_layout.has_ts;
+  assign s2_tcp_hdr_len = s2_layout.tcp_hdr_len;
+  assign s2_ip_hdr_len = s2_layout.ip_hdr_len;
+  assign s2_hdr_len = s2_layout.hdr_len;
+  assign s2_code = {s2_layout.vlan, s2_ipv6, s2_has_ts};
   assign s2_view = {s2_high, {ROW_BITS{1'b0}}};
   assign s2_ip_length = s2_payload_bytes + {8'd0, {1'b0, s2_tcp_hdr_len} + (s2_ipv6 ? 8'd0 : {1'b0, s2_ip_hdr_len})};
 

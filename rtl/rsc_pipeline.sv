@@ -202,10 +202,6 @@ module rsc_pipeline
   assign csum_ok = fifo_entry.tuser[TU_CSUM_OK];
   assign descriptor = {fifo_entry.tuser[TU_ADDR_LSB +: 48], payload_len};
 
-  // the sender's header length must equal the parsed one, else the template and the rewrite disagree
-  logic coalescable;
-  assign coalescable = (ipv4_ok | ipv6_ok) & tcp_ok & (payload_len != 16'd0) & csum_ok & (fifo_entry.hdr_len == layout.hdr_len);
-
   // layout code
   layout_t layout;
 
@@ -221,6 +217,10 @@ module rsc_pipeline
     layout.hdr_len = layout.l4_offset + layout.tcp_hdr_len;
     layout.ts_offset = has_timestamp ? layout.l4_offset + 7'd24 : 7'd0;
   end
+
+  // the sender's header length must equal the parsed one, else the template and the rewrite disagree
+  logic coalescable;
+  assign coalescable = (ipv4_ok | ipv6_ok) & tcp_ok & (payload_len != 16'd0) & csum_ok & (fifo_entry.hdr_len == layout.hdr_len);
 
   // tuple tag: every field the rewriter leaves alone, folded to ten bits with a rotation per chunk
   localparam int TAG_SOURCE_W = 96 + 16 + 8 + 8 + 20 + 128 + 128 + 32 + 3;
