@@ -127,6 +127,7 @@ module alphorn_rsc
   logic eg_desc_row;
   logic [511:0] eg_desc_data;
   logic eg_desc_ready;
+  logic eg_rows_issued;
   logic eg_pkt_done;
   logic eg_beat;
   logic [1:0] eg_held;
@@ -349,6 +350,8 @@ module alphorn_rsc
     .rw_header(rw_header),
     .rw_done(rw_done),
     .rw_done_entry(rw_done_entry),
+    .eg_entry(eg_entry),
+    .eg_rows_issued(eg_rows_issued),
     .eg_desc_entry(eg_desc_entry),
     .eg_desc_row(eg_desc_row),
     .eg_desc_data(eg_desc_data),
@@ -394,6 +397,7 @@ module alphorn_rsc
     .eg_hdr_len(eg_hdr_len),
     .eg_pass(eg_pass),
     .eg_entry(eg_entry),
+    .eg_rows_issued(eg_rows_issued),
     .eg_desc_entry(eg_desc_entry),
     .eg_desc_row(eg_desc_row),
     .eg_desc_data(eg_desc_data),

@@ -13,6 +13,7 @@ module rsc_egress
   input  logic [6:0] eg_hdr_len,
   input  logic eg_pass,
   input  logic [2:0] eg_entry,
+  input  logic eg_rows_issued,
 
   output logic [2:0] eg_desc_entry,
   output logic eg_desc_row,
@@ -55,7 +56,13 @@ module rsc_egress
   logic in_header;
 
   assign in_header = (beat == BEAT_HEADER_LOW) || (beat == BEAT_HEADER_HIGH);
-  assign beat_valid = in_header ? eg_valid : eg_desc_ready;
+  always_comb begin
+    case (beat)
+      BEAT_HEADER_LOW: beat_valid = eg_valid && eg_rows_issued;
+      BEAT_HEADER_HIGH: beat_valid = eg_valid;
+      default: beat_valid = eg_desc_ready;
+    endcase
+  end
   assign beat_fire = beat_valid && !skid_valid;
   assign beat_last = (beat == BEAT_ROW1) || ((beat == BEAT_ROW0) && (packet_count <= 5'd8));
 

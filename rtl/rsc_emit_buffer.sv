@@ -32,6 +32,8 @@ module rsc_emit_buffer
   input  logic rw_done,
   input  logic [2:0] rw_done_entry,
 
+  input  logic [2:0] eg_entry,
+  output logic eg_rows_issued,
   input  logic [2:0] eg_desc_entry,
   input  logic eg_desc_row,
   output logic [511:0] eg_desc_data,
@@ -266,6 +268,9 @@ module rsc_emit_buffer
   end
 
   assign eg_desc_ready = eg_desc_row ? row1_ready[eg_desc_entry] : row0_ready[eg_desc_entry];
+
+  // a packet starts only once both its rows are read, so its descriptor beats follow the header without a gap
+  assign eg_rows_issued = !row0_pending[eg_entry] && !row1_pending[eg_entry];
 
   // entry state
   logic release_head;
