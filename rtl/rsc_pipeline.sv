@@ -303,10 +303,11 @@ module rsc_pipeline
   logic [5:0] wait_ahead;
   logic [6:0] head_start;
   logic pop_blocked;
+  logic head_open;
 
   assign wait_ahead = (backlog_beats > egress_wait) ? backlog_beats : egress_wait;
   assign head_start = 7'(wait_ahead) + (emit_push ? 7'(p2_beats) : 7'd0);
-  assign pop_blocked = head_start > 7'(HOLD_LIMIT);
+  assign pop_blocked = (head_start > 7'(HOLD_LIMIT)) & head_open;
 
   logic slot;
   logic inject;
@@ -337,6 +338,9 @@ module rsc_pipeline
 
   assign issue_in_range = issue_ctx < 8'(CONTEXTS);
   assign issue_hit = bypass_valid & issue_in_range & (issue_ctx[CTX_W-1:0] == bypass_ctx);
+
+  // only a head whose context holds an open aggregate can force a flush
+  assign head_open = issue_in_range & (issue_hit ? bypass_open : lookup_open);
 
   // p1 registers
   logic p1_hit;
@@ -628,13 +632,14 @@ module rsc_pipeline
   end
 
   // egress work queued ahead, in cycles, as if m_axis_tready stays high
+  // a template write sends no beat, and its two port cycles overlap the beats of earlier packets
   logic [6:0] wait_after_push;
 
   assign wait_after_push = ((egress_wait > 6'(PUSH_TO_BEAT)) ? 7'(egress_wait) : 7'(PUSH_TO_BEAT)) + 7'(p2_beats) - 7'd1;
 
   always_ff @(posedge clk) begin
     if (reset) egress_wait <= '0;
-    else if (push_p2) egress_wait <= (wait_after_push > 7'd63) ? 6'd63 : wait_after_push[5:0];
+    else if (push_p2 && (kind_p2 != EMIT_TEMPLATE)) egress_wait <= (wait_after_push > 7'd63) ? 6'd63 : wait_after_push[5:0];
     else if (egress_wait != '0) egress_wait <= egress_wait - 6'd1;
   end
 

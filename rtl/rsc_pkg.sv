@@ -4,7 +4,7 @@ package rsc_pkg;
   localparam int CONTEXTS = 64;
   localparam int CTX_W = $clog2(CONTEXTS);
   localparam int MAX_SEGMENTS = 16;
-  localparam int EMIT_ENTRIES = 5;
+  localparam int EMIT_ENTRIES = 6;
   localparam int FIFO_ENTRIES = 4;
 
   // ingress header
