@@ -6,8 +6,8 @@ Before design work began, the plan was given with the requirements, and
 nothing else, to reviewers who had no part in it. They worked concrete cases
 through it step by step and reported only faults that they could show. A
 second review of the fixed plan did the same (S1 to S6). The protocol models,
-run on the fixed plan before the RTL, found the faults M1 to M4. Each finding
-below has been fixed in the specification unless it is marked open.
+run on the fixed plan before the RTL, found the faults M1 to M4, and the
+saturation run of the testbench on the RTL found V1. Each finding below has been fixed in the specification unless it is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ below has been fixed in the specification unless it is marked open.
        not three, and a fourth queued PSH close reaches its first beat after
        16 cycles.
      - serious
-     - Five entries, and ordering rule 5.
+     - Five entries (six after V1), and ordering rule 5.
      - ``saturation``, ``latency``
    * - R5
      - The template is taken from the binding segment, usually the SYN, so
@@ -256,7 +256,7 @@ below has been fixed in the specification unless it is marked open.
        keep. Static timing and RTL simulation both miss it.
      - serious
      - Every reset synchronizer has two plain stages after its
-       asynchronous-clear pair, and the minimum lengths include them.
+       asynchronously set pair, and the minimum lengths include them.
      - ``reset_core``, ``reset_joint``, clock-domain crossing check
    * - S3
      - With more flows than contexts every segment brings the new-flow flag
@@ -312,7 +312,7 @@ below has been fixed in the specification unless it is marked open.
      - moderate
      - A flush is never issued into the slot of a held segment. It waits for
        the next slot and its context stays due.
-     - ``limits``, ``random``. Message and pipeline models.
+     - ``limits``. Message and pipeline models.
    * - M3
      - A FLUSH write marks context 3 pending. Before the scheduler picks it, a
        PSH segment of context 3 closes the aggregate and the next segment
@@ -333,3 +333,14 @@ below has been fixed in the specification unless it is marked open.
        the old and the new context is free.
      - none, the order is free. The message model moves a flow only after its
        descriptors have left.
+   * - V1
+     - Rebinding traffic, in which every flagged segment meets a one-segment
+       aggregate, pushes a close first, a pass-through and a template write
+       for every two segments. With five emit entries all five stay busy for
+       about nine cycles each, and the pass-through rate is 3,500 to 4,000
+       cycles per 1,000 segments, not 3,000.
+     - serious
+     - A sixth emit entry. Rule 5 holds the pop only when the head's context
+       holds an open aggregate, and its egress-wait count W ignores template
+       writes, which send no beat.
+     - ``saturation`` (rebinding traffic)

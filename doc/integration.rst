@@ -94,9 +94,9 @@ use, because shift leaves arbitrary state.
 Outline and pins
 ================
 
-The block is an L in a 1.5:1 bounding box, about 272 um wide and 182 um tall.
+The block is an L in a 1.5:1 bounding box, about 275 um wide and 183 um tall.
 Its upper right corner is cut by a notch 0.4 of the width and 0.45 of the
-height (about 109 by 82 um), where the flow-steering block sits. The figures
+height (about 110 by 82 um), where the flow-steering block sits. The figures
 are fixed at RTL freeze from the trial synthesis, and the LEF then gives the
 bounding box with the L as its overlap polygon.
 

@@ -441,7 +441,8 @@ Register map
      - RO
      - 0
      - segments with a context index below ``CONTEXTS`` treated as a new flow
-       (new-flow flag, resync mark, or tuple tag change on a valid template)
+       (new-flow flag, resync mark, or tuple tag change on a valid template),
+       coalescable or not (the specification, section Tuple tag)
    * - 0x034
      - DROPPED
      - RO
@@ -465,6 +466,14 @@ Clamping and wrap rules:
 * A close first and the decision of its held segment in the next slot count
   one segment. An aggregate closed by a FLUSH or age flush counts in
   AGGREGATES.
+* OOS_CLOSES counts a close decided by an out-of-sequence segment that has no
+  other cause to pass through. This is a close and open, or a close first
+  ahead of a segment that passes through only because it would open and
+  close at once (PSH set, segment limit 1, or its own IP length at or above
+  the byte limit). A close first ahead of a segment that is not coalescable,
+  arrives with coalescing disabled, or is treated as a new flow is not
+  counted, in or out of sequence. The held segment's own pass-through in the
+  next slot does not count in OOS_CLOSES.
 * DROPPED crosses from ``mac_clk`` as a Gray code through a two-stage
   synchronizer on ``cfg_clk``, so it lags the ``mac_clk`` count by the two
   synchronizer stages, and a read returns a count at most three ``cfg_clk``

@@ -93,7 +93,7 @@ The following are checked when a packet leaves:
      - 4
    * - emit buffer entries
      - 2
-     - 5
+     - 6
    * - descriptors of one flow in flight
      - 2
      - no limit
@@ -170,7 +170,7 @@ Checked properties:
      - 1 to 16
    * - emit buffer entries
      - 3
-     - 5
+     - 6
    * - operations per run
      - 8
      - no limit
@@ -179,7 +179,7 @@ Checked properties:
      - 32 bits
 
 It explores 2,966,390 states and fires 35,104,054 rules in 82 s on four
-threads. With two emit entries it explores 1,311,994 states in 29 s. Five
+threads. With two emit entries it explores 1,311,994 states in 29 s. Six
 entries were not tried, because three already take most of a minute and a
 half.
 
@@ -217,7 +217,7 @@ specification.
 #. The row-0 read of a close is never delayed. At most one entry is pushed in
    a slot, so the B cycle after the push is always free for it.
 #. Row-1 reads are served oldest first in B cycles without a row-0 read.
-   A row-1 read waits behind at most four others (five entries). A new
+   A row-1 read waits behind at most five others (six entries). A new
    aggregate in the same context needs eight appends, each of which leaves its
    B cycle free, before it writes row 2c+1, so the read comes first.
 #. The bypass register keeps the last decision's next state until the next

@@ -25,7 +25,7 @@ header, with the ``tuser`` of its first beat, into a four-entry header FIFO,
 which carries it into ``core_clk``. The core pipeline pops one header every two
 cycles, parses it, reads the context state, decides what to do with the
 segment, and writes the state back. A decision that sends something pushes one
-entry into a five-entry emit buffer. The header rewriter takes the entries in
+entry into a six-entry emit buffer. The header rewriter takes the entries in
 order, reads the context's template from the template store, rewrites the
 header fields that change, and hands the header to the egress unit, which
 sends two header beats and then the descriptor beats to the DMA engine.
@@ -62,7 +62,7 @@ block, and is read and written over AXI4-Lite.
      - eight descriptor banks, appends and flush reads
    * - emit buffer
      - ``rsc_emit_buffer``
-     - five entries between decision and rewriter
+     - six entries between decision and rewriter
    * - header rewriter
      - ``rsc_header_rewriter``, ``rsc_template_store``
      - template port, field rewrite, checksums
@@ -189,11 +189,12 @@ FIFO read side, never the pipeline.
 Synchronizers
 -------------
 
-``rsc_reset_sync`` has two flops with asynchronous clear, driven by the reset
-input, followed by two plain flops, so that the assertion is clocked as well
-as the release before it reaches any synchronous reset or the divider. Its
-output, counted in edges of its own clock after the input changes, behaves as
-follows.
+``rsc_reset_sync`` has two flops that the reset input sets asynchronously to
+the asserted state (1, since the output is active high) while it is low,
+followed by two plain flops, so that the assertion is clocked as well as the
+release before it reaches any synchronous reset or the divider. After the input
+rises, zeros shift in from the first flop. Its output, counted in edges of its
+own clock after the input changes, behaves as follows.
 
 * It asserts after at most three edges (two, plus one when the input changes
   inside the setup window of the first edge).
@@ -561,6 +562,56 @@ to segment (lengths, identification, checksums, sequence and acknowledgement
 numbers, flags, window, timestamps) are not in the tag. The IPv4
 identification is the template's and is not rewritten.
 
+The fields are read at fixed positions that follow only the VLAN tag and the
+EtherType, and no length field. Let l be 18 when bytes 12 and 13 hold 0x8100
+and 14 otherwise, so the EtherType is in bytes l − 2 and l − 1. The tag is
+computed for every segment, coalescable or not, from these positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - field
+     - EtherType 0x86DD
+     - any other EtherType (IPv4 or not IP)
+   * - traffic class
+     - low half of byte l, high half of byte l+1
+     - byte l+1
+   * - TTL or hop limit
+     - byte l+7
+     - byte l+8
+   * - flow label
+     - low half of byte l+1, bytes l+2 and l+3
+     - zero
+   * - source and destination address
+     - bytes l+8 to l+23 and l+24 to l+39
+     - bytes l+12 to l+15 and l+16 to l+19
+   * - source and destination port
+     - bytes l+40 to l+43
+     - bytes l+20 to l+23
+   * - timestamp flag
+     - byte l+52 is 0x80 and bytes l+60 to l+63 are 1, 1, 8, 10
+     - byte l+32 is 0x80 and bytes l+40 to l+43 are 1, 1, 8, 10
+
+The IPv6 flag is set only by EtherType 0x86DD. A header with any EtherType
+other than 0x86DD is read as IPv4 with a 20-byte header, so for a non-IP
+EtherType the tag takes whatever bytes stand at the IPv4 positions. For an
+IPv4 header with options the type of service, TTL and addresses are the real
+ones, but the ports are read from the first four option bytes. A timestamp
+option anywhere else than after NOP, NOP at the start of a 32-byte TCP header
+leaves the timestamp flag clear. None of these segments is coalescable.
+
+The tag of a segment that is not coalescable never changes its action. It
+passes through, closing an open aggregate of its context first. It is still
+compared with a valid template's tag, so when the two differ the pass-through
+clears the template-valid bit and counts as a rebind, and the context's next
+coalescable segment opens with a template write. A pure ACK of the flow with
+the template's layout leaves the template valid. A segment of the flow with
+IPv4 options almost always differs, because its ports are read from the
+options, and so does one whose timestamp flag differs from the template's (a
+SACK block beside the timestamp option clears the flag, for example). Either
+makes the context write its template again.
+
 Checksums
 ---------
 
@@ -722,13 +773,13 @@ These rules are checked by the protocol models and by the testbench.
    the B cycle after the push, which is always free of other row 2c reads
    because at most one entry is pushed a slot. Row 2c+1 reads are served
    oldest first in B cycles without a row 2c read. One waits behind at most
-   four others (five entries), while a later aggregate of the same context
+   five others (six entries), while a later aggregate of the same context
    needs eight appends, each of which leaves its B cycle free, before it
    writes row 2c+1, so the read comes first.
 2. The rewriter owns the template port and serves reads and writes in
    decision order, so a template write never passes an earlier flush of the
    same context.
-3. The emit buffer holds five entries. An entry holds a state snapshot with
+3. The emit buffer holds six entries. An entry holds a state snapshot with
    either the descriptors, a pass-through header or a template write. Every
    operation pushes at most one entry.
 4. Egress packets leave in decision order, so each flow's segments stay in
@@ -745,23 +796,32 @@ head's pop and is the larger of two counts kept by the core.
 
 * W is the number of cycles until the egress has sent every entry already
   pushed, with ``m_axis_tready`` high and no entry starting earlier than 8
-  cycles after its push. A push of n beats sets it to max(W, 8) + n − 1 for
-  the next cycle, and it otherwise counts down by one a cycle to zero. It
-  saturates at 63.
+  cycles after its push. The push of a packet of n beats (3, or 4 for more
+  than eight descriptors) sets it to max(W, 8) + n − 1 for the next cycle.
+  In every other cycle, including the push of a template write, which sends
+  no beat, it counts down by one to zero. It saturates at 63.
 * Q is the number of beats pushed and not yet taken by the egress, including
-  a packet held by a low ``m_axis_tready``, which W does not see.
+  a packet held by a low ``m_axis_tready``, which W does not see. A template
+  write adds nothing to it.
 
-Let n be the egress beats of the entry that the operation in P2 pushes in the
-head's pop cycle (0 to 4). That operation was issued two cycles before the
-head, so its beats start no earlier than cycle L − 2 and no
-later than cycle max(B, L − 2) counted from the head's pop. A flush forced by
-the head puts its first beat out in cycle max(L, max(B, L − 2) + n). With L at
-most 10 and n at most 4, L − 2 + n is at most 12, so the flush meets 12 cycles
-exactly when B + n is at most 12. P0 therefore holds the pop while the head's
-context has an open aggregate (after the decisions in P1 and P2) and B + n
-exceeds 12. A segment whose context has no open aggregate cannot force a
-flush and is never held by this rule. The threshold is 12, the same figure as
-the latency limit, for every rewriter depth that keeps L at 10 or less.
+Let n be what the entry pushed by the operation in P2 in the head's pop cycle
+adds: its egress beats (3 or 4) for a packet, 2 for a template write, whose
+two rows occupy the template port ahead of the head's own flush, and 0 when
+nothing is pushed. That operation was issued two cycles before the head, so
+its beats start no earlier than cycle L − 2 and no later than cycle
+max(B, L − 2) counted from the head's pop. A flush forced by the head puts its
+first beat out in cycle max(L, max(B, L − 2) + n). With L at most 10 and n at
+most 4, L − 2 + n is at most 12, so the flush meets 12 cycles exactly when
+B + n is at most 12.
+
+P0 therefore holds the pop while B + n exceeds 12 and the head's context holds
+an open aggregate. The open bit is the one left by the decision of the
+previous slot (now in P2) when that decision wrote the head's context, taken
+from the bypass register, and otherwise the scheduler's open bit. A head
+whose context index is at or above ``CONTEXTS``, or whose context has no open
+aggregate, cannot force a flush and is never held by this rule. The threshold
+is 12, the same figure as the latency limit, for every rewriter depth that
+keeps L at 10 or less.
 
 With two flows interleaved at segment limit 16, the two closes fall in
 consecutive slots and the segments after them find no open aggregate, so
@@ -807,7 +867,12 @@ through the same stages unchanged. A template write entry writes the two rows
 and sends nothing. The egress sends the two header beats and then the
 descriptor beats of each packet back to back, and the first beat of the next
 packet follows the last beat of the previous one without a gap when its header
-is ready. The second header beat is always sent. ``m_axis_tready`` reaches only
+is ready. The egress starts a packet only once every descriptor row read that
+its entry needs has been issued to the banks: row 2c when the aggregate has
+descriptors in the banks, and row 2c+1 as well when it has more than eight
+there. The read data is captured two cycles after its request, in time for
+the first descriptor beat two cycles after the first header beat, so
+``m_axis_tvalid`` never falls inside a packet. The second header beat is always sent. ``m_axis_tready`` reaches only
 the output skid buffer's control and clock-gate enables. The packet format is
 given in the interface specification, section Egress.
 
@@ -845,8 +910,12 @@ Throughput
        for one or two interleaved flows
    * - pass-through rate
      - 3 cycles a segment
-     - three egress beats a segment, five entries over the 10 cycles from push
-       to last beat, rebinding segments passed through in one slot
+     - three egress beats a segment, and six emit entries. Rebinding traffic
+       pushes three entries for every two segments (close first,
+       pass-through, and the template write of the next open), one every two
+       cycles at this rate, and each is held about nine cycles because
+       entries are released in order, so five leave no margin (design review,
+       V1)
    * - ingress line rate
      - 390.6 Mpps
      - a two-beat header every 2.56 ns at ``mac_clk``, below the core's 500
@@ -954,10 +1023,10 @@ Size estimate
      - ``rsc_template_store``, ``rsc_descriptor_store``
      - 300
      - 2,500
-   * - emit buffer, five entries
+   * - emit buffer, six entries
      - ``rsc_emit_buffer``
-     - 6,300
-     - 9,000
+     - 7,600
+     - 10,800
    * - header rewriter
      - ``rsc_header_rewriter``
      - 3,500
@@ -972,11 +1041,12 @@ Size estimate
      - 3,000
    * - total
      - ``alphorn_rsc``
-     - 20,800
-     - 53,000
+     - 22,100
+     - 54,800
 
-The counts are the estimate before repair at 128 contexts. The first
-synthesis at 128 contexts gave 83,426 cells and 20,421 flops, and
+The counts are the estimate before repair at 128 contexts, with about 1,260
+flops and 1,800 cells for each emit entry. The first synthesis, at 128
+contexts and with five emit entries, gave 83,426 cells and 20,421 flops, and
 ``CONTEXTS`` was set to 64, which halves the flush scheduler's per-context
 flops and its expiry scan. The synthesis count at 64 contexts replaces the
 estimate before the outline is fixed.
@@ -989,11 +1059,11 @@ The outline is an L in a 1.5:1 bounding box of width W and height H, with the
 notch for flow steering in the upper right, 0.4 W wide and 0.45 H tall. The
 die is drawn as the L polygon, whose area is 0.82 W H.
 
-The estimate gives 20,800 scan flops at 0.36 um² (``SDFHx1``) and 32,200
-other cells at about 0.10 um², or about 10,800 um² of cells. The macros take
+The estimate gives 22,100 scan flops at 0.36 um² (``SDFHx1``) and 32,700
+other cells at about 0.10 um², or about 11,200 um² of cells. The macros take
 10,674 um² (3 × 1,404 um², 8 × 702 um², 3 × 281 um²). At 53% starting
-utilization the L needs about 40,500 um², so 1.23 H² = 40,500 gives H of about
-182 um and W of about 272 um. W and H are fixed at RTL freeze from the trial
+utilization the L needs about 41,300 um², so 1.23 H² = 41,300 gives H of about
+183 um and W of about 275 um. W and H are fixed at RTL freeze from the trial
 synthesis, and are not changed after it.
 
 .. list-table::
@@ -1102,8 +1172,8 @@ The chains are allotted to the ``core_clk``, ``mac_clk`` and ``cfg_clk``
 branches in proportion to their flops (about 12, 3 and 1 at the estimate). No
 chain crosses branches, so no lockup latch is needed. ``SDFH`` has only an
 inverted output, so each chain's parity is known and is checked by the shift
-simulation. Synchronizer and reset synchronizer flops (``DFFASRHQNx1`` where an
-asynchronous clear is needed) are left out of the chains.
+simulation. Synchronizer and reset synchronizer flops (``DFFASRHQNx1`` for the stages that
+are set asynchronously) are left out of the chains.
 
 Wide load-enabled registers (FIFO entries, pipeline header registers, emit
 buffer entries, egress registers) are clock-gated through ``rsc_clock_gate``
@@ -1277,7 +1347,7 @@ resets, timing and rule 5. The pipeline model leaves out rule 5, the
 eight-slot wait of a flush, the two port cycles of the template rows, the
 rewriter stages, the capture cycle of the bank read data and the FIFO, and
 reduces the expired and pending bits to the choice of any open context. It was
-run with three emit entries, not five, because three already take 82 s.
+run with three emit entries, not six, because three already take 82 s.
 
 The rules that the models needed are stated in this specification (suspect
 mark, stale flush, held slot, bypass, row reads, free entry count, flows moved

@@ -93,6 +93,7 @@ module alphorn_rsc
   emit_req_t emit_req;
   logic [2:0] emit_free;
   logic [5:0] backlog_beats;
+  logic row1_waiting;
   logic emit_empty;
   logic phase_b;
   logic desc_rd_req;
@@ -308,6 +309,7 @@ module alphorn_rsc
     .emit_req(emit_req),
     .emit_free(emit_free),
     .backlog_beats(backlog_beats),
+    .row1_waiting(row1_waiting),
     .phase_b(phase_b),
     .desc_rd_req(desc_rd_req),
     .desc_rd_ctx(desc_rd_ctx),
@@ -331,6 +333,7 @@ module alphorn_rsc
     .emit_free(emit_free),
     .emit_empty(emit_empty),
     .backlog_beats(backlog_beats),
+    .row1_waiting(row1_waiting),
     .phase_b(phase_b),
     .desc_rd_req(desc_rd_req),
     .desc_rd_ctx(desc_rd_ctx),

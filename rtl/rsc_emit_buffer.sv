@@ -10,6 +10,7 @@ module rsc_emit_buffer
   output logic [2:0] emit_free,
   output logic emit_empty,
   output logic [5:0] backlog_beats,
+  output logic row1_waiting,
   input  logic phase_b,
 
   output logic desc_rd_req,
@@ -356,5 +357,8 @@ module rsc_emit_buffer
 
   assign emit_free = free_count;
   assign backlog_beats = pending_beats + 6'(eg_held);
+
+  // an unread row 2c+1 holds back flush injection, since each injected close takes the next b cycle with its row 2c read
+  assign row1_waiting = |row1_pending;
 
 endmodule

@@ -19,6 +19,7 @@ module rsc_pipeline
   output emit_req_t    emit_req,
   input  logic [2:0]   emit_free,
   input  logic [5:0]   backlog_beats,
+  input  logic         row1_waiting,
   output logic         phase_b,
 
   input  logic         desc_rd_req,
@@ -315,7 +316,7 @@ module rsc_pipeline
 
   assign slot = ~phase_b;
   assign fifo_ready = fifo_valid & cfg.enable;
-  assign inject = slot & ~p1_hold & flush_valid & (~fifo_ready | flush_urgent);
+  assign inject = slot & ~p1_hold & flush_valid & (~fifo_ready | flush_urgent) & ~row1_waiting;
   assign fifo_pop = slot & ~p1_hold & ~inject & fifo_ready & ~pop_blocked;
 
   // next op for p1: held, injected flush or popped segment
