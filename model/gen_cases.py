@@ -50,6 +50,7 @@ OP_CHECK_AGE = 0x0A
 OP_WRITE_READ = 0x0B
 OP_AGE_FLOOR = 0x0C
 OP_FLUSH_CHECK = 0x0D
+OP_CROWD_CHECK = 0x0E
 OP_HEADER = 0xFF
 
 SEG_MAY_COALESCE = 1 << 0
@@ -292,6 +293,11 @@ class Case:
         """From here on, aggregates of contexts first..last that no segment closed must predate their FLUSH."""
         self._op(OP_FLUSH_CHECK, (first & 0xFF) | ((last & 0xFF) << 32) | ((1 if last >= first else 0) << 96))
 
+    def crowd_check(self, least):
+        """At least this many forced flushes of more than eight descriptors since the last check were
+        followed at once by a flush of another context."""
+        self._op(OP_CROWD_CHECK, (least & 0xFFFFFFFF) << 96)
+
     def check_age(self, segment, limit):
         """The aggregate holding segment leaves by age expiry within its window."""
         self._op(OP_CHECK_AGE, ((limit & 0xFFFFFFFF) << 32) | ((segment.ident & 0xFFFFFFFF) << 96))
@@ -503,6 +509,57 @@ def run_latency():
         case.seg(first.segment(900, psh=True))
         case.drain()
 
+    # The tenth segment of an aggregate forces a flush that needs a row 2c+1 read while the age flushes
+    # of eight other contexts fall due and the FIFO is otherwise empty, where the scheduler would inject
+    # them into the slots after the pop. Every round lasts exactly 194 cycles, which steps the pop over
+    # the 64-cycle age tick in 32 rounds. An aged context holds one segment and gives the same packet
+    # whenever its flush comes.
+    crowd = mixed_flow(rng, 20)
+    aged = [mixed_flow(rng, ctx) for ctx in range(24, 32)]
+    for flow in [crowd] + aged:
+        case.seg(flow.segment(64))
+        case.seg(flow.segment(1448))
+    case.drain()
+    case.write(m.REG_FLUSH, 1 << 31)
+    case.drain()
+    case.write(m.REG_AGE_LIMIT, 2)
+    for round_number in range(32):
+        for flow in aged:
+            case.seg(flow.segment(1448))
+        case.wait_cycles(76)
+        for count in range(9):
+            case.seg(crowd.segment(1448))
+        case.seg(crowd.segment(700, psh=True))
+        for flow in aged:
+            case._record(case.model.write(m.REG_FLUSH, flow.ctx))
+        case.wait_cycles(118)
+    case.drain()
+    case.crowd_check(1)
+    case.write(m.REG_AGE_LIMIT, AGE_NEVER)
+
+    # The segment limit forces a flush of sixteen descriptors, with a FLUSH of all contexts written one
+    # cycle later each round, from inside the segment train to after the pop. The other contexts come
+    # first in round robin and hold one segment each, and the train leaves their flushes at most every
+    # other slot, so the packets do not depend on where the FLUSH lands.
+    full = mixed_flow(rng, 48)
+    others = [mixed_flow(rng, ctx) for ctx in range(40, 48)]
+    for flow in others + [full]:
+        case.seg(flow.segment(64))
+        case.seg(flow.segment(1448))
+    case.drain()
+    case.write(m.REG_FLUSH, 1 << 31)
+    case.drain()
+    for delay in range(20, 50):
+        for flow in others:
+            case.seg(flow.segment(1448))
+        case.wait_sent()
+        case.wait_cycles(20)
+        for count in range(16):
+            case.seg(full.segment(1448))
+        case.wait_cycles(delay)
+        case.write(m.REG_FLUSH, 1 << 31)
+        case.drain()
+    case.crowd_check(1)
     case.finish()
     return case
 

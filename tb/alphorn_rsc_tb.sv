@@ -68,6 +68,7 @@ module alphorn_rsc_tb
   bit scan_toggle = 1'b0;
   int figure [1:5];
   int next_pool;
+  int crowded_checked = 0;
 
   alphorn_rsc dut (
     .core_clk(core_clk),
@@ -423,6 +424,17 @@ module alphorn_rsc_tb
         age_floor_first = int'(op[7:0]);
         age_floor_last = count == 0 ? -1 : int'(op[39:32]);
         age_floor_cycles = count;
+      end
+      OP_CROWD_CHECK: begin
+        wait_driver();
+        wait_egress_idle();
+        $display("forced flushes of more than eight descriptors with a flush right behind: %0d",
+                 crowded_flushes - crowded_checked);
+        if (crowded_flushes - crowded_checked < count) begin
+          fail($sformatf("%0d forced flushes of more than eight descriptors had a flush right behind, expected %0d",
+                         crowded_flushes - crowded_checked, count));
+        end
+        crowded_checked = crowded_flushes;
       end
       default: ;
     endcase
@@ -889,8 +901,12 @@ module alphorn_rsc_tb
       if (flush_latency_count == 0) begin
         fail("no forced flush was measured");
       end
-      $display("forced flushes measured: %0d", flush_latency_count);
+      $display("forced flushes measured: %0d, the slowest %s", flush_latency_count, flush_latency_worst);
       $display("FIGURE flush_latency_cycles %0d", flush_latency_max);
+      if (flush_latency_max > FLUSH_LATENCY_LIMIT) begin
+        fail($sformatf("forced flush latency of %0d cycles exceeds %0d (%s)", flush_latency_max, FLUSH_LATENCY_LIMIT,
+                       flush_latency_worst));
+      end
     end
 
     $display("%0d packets checked (%0d aggregates, %0d closed by flushes, age or other segments), %0d errors",

@@ -20,6 +20,7 @@ package rsc_tb_pkg;
   localparam logic [7:0] OP_WRITE_READ = 8'h0B;
   localparam logic [7:0] OP_AGE_FLOOR = 8'h0C;
   localparam logic [7:0] OP_FLUSH_CHECK = 8'h0D;
+  localparam logic [7:0] OP_CROWD_CHECK = 8'h0E;
 
   localparam int SEG_MAY_COALESCE = 0;
   localparam int SEG_FORCES_FLUSH = 1;
@@ -113,8 +114,14 @@ package rsc_tb_pkg;
   int flush_check_last = -1;
 
   // figures
+  localparam int FLUSH_LATENCY_LIMIT = 12;
   int flush_latency_max = 0;
   int flush_latency_count = 0;
+  string flush_latency_worst = "";
+
+  // forced flushes of more than eight descriptors with another context's flush starting within the window
+  localparam int CROWD_WINDOW_CYCLES = 8;
+  int crowded_flushes = 0;
 
   // core_clk rising edges up to and including a time
   function automatic int core_edges(real time_ns);

@@ -9,6 +9,8 @@ module rsc_tb_scoreboard
   int aggregates_seen = 0;
   int unforced_closes = 0;
   int last_op [256];
+  int crowd_ctx = -1;
+  real crowd_ns = 0.0;
 
   typedef int int_16_t [16];
 
@@ -91,6 +93,10 @@ module rsc_tb_scoreboard
     int latency;
     int index;
     int want_ids [16];
+    bit forced;
+    int crowd_before;
+    crowd_before = crowd_ctx;
+    crowd_ctx = -1;
     ctx = int'(packet.tuser[7:0]);
     count = int'(packet.tuser[12:8]);
     hdr_len = int'(packet.tuser[19:13]);
@@ -167,7 +173,20 @@ module rsc_tb_scoreboard
         end
       end
       aggregates_seen++;
-      if (!op_flag(ids[count - 1], SEG_FORCES_FLUSH)) begin
+      forced = op_flag(ids[count - 1], SEG_FORCES_FLUSH);
+
+      // a flush of another context right behind a forced flush that needs both descriptor rows
+      if (forced && count > 8) begin
+        crowd_ctx = ctx;
+        crowd_ns = packet.first_ns;
+      end
+      if (!forced && !op_flag(ids[count - 1], SEG_CLOSED_BY_NEXT) && crowd_before >= 0 && ctx != crowd_before &&
+          core_edges(packet.first_ns) - core_edges(crowd_ns) <= CROWD_WINDOW_CYCLES) begin
+        crowded_flushes++;
+        if (verbose) $display("crowded: ctx %0d flushed behind the forced flush of ctx %0d", ctx, crowd_before);
+      end
+
+      if (!forced) begin
         unforced_closes++;
         if (ctx >= flush_check_first && ctx <= flush_check_last && !op_flag(ids[count - 1], SEG_CLOSED_BY_NEXT) &&
             accept_ns[ids[0]] > flush_command_ns[ctx]) begin
@@ -193,7 +212,7 @@ module rsc_tb_scoreboard
       // Forced flush latency. The pop is taken as the cycle that starts at the second core_clk edge after
       // the mac_clk edge accepting the closing segment's second beat, the earliest that the FIFO crossing
       // allows, and the cycle count ends with the cycle in which the first header beat is taken.
-      if (op_flag(ids[count - 1], SEG_FORCES_FLUSH) && accept_ns[ids[count - 1]] > 0.0) begin
+      if (forced && accept_ns[ids[count - 1]] > 0.0) begin
         latency = core_edges(packet.first_ns) - core_edges(accept_ns[ids[count - 1]]) - 3;
         flush_latency_count++;
         if (verbose) begin
@@ -202,6 +221,8 @@ module rsc_tb_scoreboard
         end
         if (latency > flush_latency_max) begin
           flush_latency_max = latency;
+          flush_latency_worst = $sformatf("ctx %0d, %0d descriptors, closing segment %0d accepted at %0.3f ns", ctx,
+                                          count, ids[count - 1], accept_ns[ids[count - 1]]);
         end
       end
     end
