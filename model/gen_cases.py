@@ -285,9 +285,11 @@ class Case:
         self._op(OP_WRITE_READ, (address & 0xFFF) | ((data & 0xFFFFFFFF) << 32) | ((mask & 0xFFFFFFFF) << 64)
                  | (old << 128))
 
-    def age_floor(self, first, last, cycles):
-        """Aggregates of contexts first..last that no segment closed must have aged this long."""
-        self._op(OP_AGE_FLOOR, (first & 0xFF) | ((last & 0xFF) << 32) | ((cycles & 0xFFFFFFFF) << 96))
+    def age_floor(self, first, last, cycles, ceiling=0):
+        """Aggregates of contexts first..last that no segment closed must have aged this long, and with a
+        ceiling, every aggregate of them must leave within that many cycles of its first segment."""
+        self._op(OP_AGE_FLOOR, (first & 0xFF) | ((last & 0xFF) << 32) | ((cycles & 0xFFFFFFFF) << 96)
+                 | ((ceiling & 0xFFFFFFFF) << 128))
 
     def flush_check(self, first, last):
         """From here on, aggregates of contexts first..last that no segment closed must predate their FLUSH."""
@@ -820,6 +822,49 @@ def run_limits():
         case.seg(lone.segment(100, new_flow=True))
         case.check_age(case.seg(lone.segment(1448)), limit)
 
+    # Age expiry of every context, in two rounds. Opens are about 32 cycles apart, so at most two
+    # aggregates expire at one tick, and each flush is judged against the window of a lone aggregate.
+    # A context opens again about 30 ticks after its first close, so its stamp must come from each open
+    # and from no other context's open or close.
+    limit = 4
+    case.write(m.REG_AGE_LIMIT, limit, model=False)
+    case.age_floor(0, CONTEXTS - 1, 64 * limit - 63, 64 * limit + 48)
+    every = random.Random(151)
+    aging = [Flow(every, ctx, ipv6=ctx % 4 == 1, vlan=ctx % 8 == 2) for ctx in range(CONTEXTS)]
+    for round_number in range(2):
+        for flow in aging if round_number == 0 else aging[::-1]:
+            if round_number == 0:
+                case.seg(flow.segment(100, new_flow=True))
+            case.seg(flow.segment(1448))
+            case._record(case.model.write(m.REG_FLUSH, flow.ctx))
+            case.wait_cycles(32)
+        case.wait_sent()
+        case.wait_cycles(64 * limit + 64)
+    case.check_left(0, CONTEXTS - 1)
+    case.age_floor(0, 0, 0)
+
+    # An expired aggregate under saturated ingress is flushed after its eight slots of waiting, even while
+    # segments keep appending to it. Three contexts take a segment every sixth slot between pass-through
+    # segments of an out-of-range context, so no slot is free. Their flushes follow one another, each
+    # after at most nine slots, so an aggregate leaves within 64 + 8 + 3 x 18 cycles of its open, plus
+    # the forced flush latency and the FIFO wait ahead of the open (12 and 13 cycles).
+    case.write(m.REG_AGE_LIMIT, 1, model=False)
+    case.age_floor(CONTEXTS - 4, CONTEXTS - 2, 1, 64 + 8 + 3 * 18 + 12 + 13)
+    busy = [Flow(every, ctx) for ctx in range(CONTEXTS - 4, CONTEXTS - 1)]
+    outside = Flow(every, CONTEXTS + 7, ts=False)
+    for flow in busy:
+        case.seg(flow.segment(100, new_flow=True))
+    case.wait_sent()
+    for number in range(240):
+        case.seg(busy[number % 3].segment(200))
+        case.seg(outside.segment(200))
+    case.drain()
+    case.age_floor(0, 0, 0)
+    case.write(m.REG_FLUSH, 1 << 31, model=False)
+    case.drain()
+    for flow in busy:
+        case._record(case.model.write(m.REG_FLUSH, flow.ctx))
+
     # BUG_NO_STALE_CHECK of the protocol models: age expiry next to out-of-sequence segments under
     # saturated ingress; a flush must not close the aggregate that the segment ahead of it opened
     case.write(m.REG_AGE_LIMIT, 2, model=False)
@@ -1085,6 +1130,13 @@ def run_errors():
             case.seg(flow.segment(1448))
         else:
             case.seg(flow.segment(1448, beats=beats, advance=False))
+
+    # transfers of four and five beats are dropped up to and including the beat with tlast
+    for beats in (4, 5, 4):
+        flow = flows[beats]
+        case.seg(flow.segment(1448))
+        case.seg(flow.segment(1448, beats=beats, advance=False))
+        case.seg(flow.segment(1448))
     case.drain()
     case.read(m.REG_DROPPED, case.model.counters["dropped"], 0xFFFFFFFF)
     case.status()

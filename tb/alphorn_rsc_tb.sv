@@ -422,8 +422,9 @@ module alphorn_rsc_tb
         wait_driver();
         while (packets.size() > 0) @(posedge core_clk);
         age_floor_first = int'(op[7:0]);
-        age_floor_last = count == 0 ? -1 : int'(op[39:32]);
+        age_floor_last = count == 0 && second == 0 ? -1 : int'(op[39:32]);
         age_floor_cycles = count;
+        age_ceiling_cycles = second;
       end
       OP_CROWD_CHECK: begin
         wait_driver();

@@ -102,10 +102,12 @@ package rsc_tb_pkg;
   real core_period_ns = 1.0;
   real mac_period_ns = 1.28;
 
-  // aggregates of these contexts closed by no segment must have been open this long
+  // aggregates of these contexts closed by no segment must have been open this long, and with a
+  // ceiling every aggregate of them leaves within it
   int age_floor_first = 0;
   int age_floor_last = -1;
   int age_floor_cycles = 0;
+  int age_ceiling_cycles = 0;
 
   // handshake time of the last FLUSH command that named each context, and the contexts whose
   // flushed aggregates must predate it

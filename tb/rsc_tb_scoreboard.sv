@@ -174,6 +174,16 @@ module rsc_tb_scoreboard
       end
       aggregates_seen++;
       forced = op_flag(ids[count - 1], SEG_FORCES_FLUSH);
+      if (verbose && ctx >= age_floor_first && ctx <= age_floor_last) begin
+        $display("age: ctx %0d, %0d segments, left %0d cycles after the first%s", ctx, count,
+                 core_edges(packet.first_ns) - core_edges(accept_ns[ids[0]]), forced ? ", forced" : "");
+      end
+      if (ctx >= age_floor_first && ctx <= age_floor_last && age_ceiling_cycles > 0 &&
+          core_edges(packet.first_ns) - core_edges(accept_ns[ids[0]]) > age_ceiling_cycles) begin
+        fail($sformatf("ctx %0d: aggregate of segments%s left %0d cycles after its first segment, later than %0d",
+                       ctx, ids_text(ids, count), core_edges(packet.first_ns) - core_edges(accept_ns[ids[0]]),
+                       age_ceiling_cycles));
+      end
 
       // a flush of another context right behind a forced flush that needs both descriptor rows
       if (forced && count > 8) begin
