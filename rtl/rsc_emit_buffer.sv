@@ -252,20 +252,28 @@ module rsc_emit_buffer
   end
 
   // egress side
+  // both rows of the entry are selected before the row, so that the beat counter behind the row
+  // select drives one mux a bit instead of one for every entry
+  logic [LANES*64-1:0] egress_row0;
+  logic [LANES*64-1:0] egress_row1;
+  logic [63:0] egress_pass_lane;
+  logic egress_pass;
+
   always_comb begin
-    eg_desc_data = '0;
+    egress_row0 = '0;
+    egress_row1 = '0;
+    egress_pass_lane = '0;
+    egress_pass = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
+      egress_pass = egress_pass | (egress_select[e] & (entry_kind[e] == EMIT_PASS));
+      egress_pass_lane = egress_pass_lane | (entry_lane[e][PASS_DESC_LANE] & {64{egress_select[e]}});
       for (int l = 0; l < LANES; l++) begin
-        logic [63:0] lane;
-        if (l == 0 && entry_kind[e] == EMIT_PASS)
-          lane = entry_lane[e][PASS_DESC_LANE];
-        else if (eg_desc_row)
-          lane = entry_lane[e][LANES + l];
-        else
-          lane = entry_lane[e][l];
-        eg_desc_data[64*l +: 64] = eg_desc_data[64*l +: 64] | (lane & {64{egress_select[e]}});
+        egress_row0[64*l +: 64] = egress_row0[64*l +: 64] | (entry_lane[e][l] & {64{egress_select[e]}});
+        egress_row1[64*l +: 64] = egress_row1[64*l +: 64] | (entry_lane[e][LANES + l] & {64{egress_select[e]}});
       end
     end
+    eg_desc_data = eg_desc_row ? egress_row1 : egress_row0;
+    if (egress_pass) eg_desc_data[63:0] = egress_pass_lane;
   end
 
   assign eg_desc_ready = eg_desc_row ? row1_ready[eg_desc_entry] : row0_ready[eg_desc_entry];

@@ -15,6 +15,13 @@ module rsc_flush_scheduler
   output logic             lookup_open,
   output logic             lookup_template_valid,
   output logic             lookup_suspect,
+  input  logic [CTX_W-1:0] head_ctx,
+  output logic             head_open,
+
+  // decision in the b cycle
+  input  logic             decide_valid,
+  input  logic [CTX_W-1:0] decide_ctx,
+  input  logic             decide_change,
 
   // commit
   input  logic             update_valid,
@@ -52,6 +59,7 @@ module rsc_flush_scheduler
   assign lookup_open = open[lookup_ctx];
   assign lookup_template_valid = template_valid[lookup_ctx];
   assign lookup_suspect = suspect[lookup_ctx];
+  assign head_open = open[head_ctx];
 
   // age clock
   logic [$clog2(AGE_TICK_CYCLES)-1:0] tick_count;
@@ -188,9 +196,21 @@ module rsc_flush_scheduler
   // candidate waits for an empty slot, then for at most eight slots
   logic candidate;
   logic candidate_stale;
+  logic stale_next;
+  logic [CTX_W-1:0] flush_ctx_next;
   logic [3:0] wait_slots;
 
-  assign candidate_stale = update_valid & (update_opened | update_closed) & (update_ctx == flush_ctx);
+  // A candidate is stale in the a cycle in which its context is opened or closed at commit.
+  // The check is made on the decision in the b cycle before and registered, which keeps the
+  // commit flops off the path to the flush injection and the pop.
+  assign flush_ctx_next = candidate ? flush_ctx : pick;
+  assign stale_next = decide_valid & decide_change & (decide_ctx == flush_ctx_next);
+
+  always_ff @(posedge clk) begin
+    if (reset) candidate_stale <= 1'b0;
+    else candidate_stale <= stale_next;
+  end
+
   assign flush_valid = candidate & ~candidate_stale;
   assign flush_urgent = wait_slots >= 4'(WAIT_SLOTS);
 

@@ -381,12 +381,18 @@ module rsc_header_rewriter
   assign rw_done_entry = s1_entry;
 
   // template port schedule
+  // The write data is chosen from S1's own flops and not from the port grant, which waits for
+  // the egress ready. A template write in S1 always takes the port, and the data of a read is unused.
   always_comb begin
     tpl_ce = 1'b0;
     tpl_we = 1'b0;
     tpl_ctx = s1_ctx[CTX_W-1:0];
     tpl_row = 1'b0;
-    tpl_wdata = {s1_layout[LAYOUT_BITS-1:0], s1_high[ROW_BITS-LAYOUT_BITS-1:0]};
+    if (s1_valid && (s1_kind == EMIT_TEMPLATE)) begin
+      tpl_wdata = {s1_layout[LAYOUT_BITS-1:0], s1_high[ROW_BITS-LAYOUT_BITS-1:0]};
+    end else begin
+      tpl_wdata = rw_header[ROW_BITS-1:0];
+    end
     if (s1_port) begin
       tpl_ce = 1'b1;
       tpl_we = s1_kind == EMIT_TEMPLATE;
@@ -396,7 +402,6 @@ module rsc_header_rewriter
       tpl_we = rw_kind == EMIT_TEMPLATE;
       tpl_ctx = rw_ctx[CTX_W-1:0];
       tpl_row = rw_kind == EMIT_AGGREGATE;
-      tpl_wdata = rw_header[ROW_BITS-1:0];
     end
   end
 

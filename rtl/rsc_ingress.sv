@@ -120,25 +120,17 @@ module rsc_ingress
     end
   end
 
-  // set tkeep bits, summed as a tree
+  // keep is set from lane 0 without gaps, so its set bits are counted as one past the last
+  // set lane. the count is an or of one-hot terms, a few levels after the 580 ps input delay.
   function automatic logic [5:0] keep_count(input logic [IN_BEAT_BYTES-1:0] keep);
-    logic [1:0] pairs [24];
-    logic [2:0] quads [12];
-    logic [3:0] octets [6];
-    logic [4:0] sixteens [3];
-    for (int i = 0; i < 24; i++) begin
-      pairs[i] = 2'(keep[2*i]) + 2'(keep[2*i+1]);
+    logic [IN_BEAT_BYTES:0] padded;
+    logic [5:0] count;
+    padded = {1'b0, keep};
+    count = '0;
+    for (int i = 0; i < IN_BEAT_BYTES; i++) begin
+      if (padded[i] && !padded[i+1]) count = count | 6'(i + 1);
     end
-    for (int i = 0; i < 12; i++) begin
-      quads[i] = 3'(pairs[2*i]) + 3'(pairs[2*i+1]);
-    end
-    for (int i = 0; i < 6; i++) begin
-      octets[i] = 4'(quads[2*i]) + 4'(quads[2*i+1]);
-    end
-    for (int i = 0; i < 3; i++) begin
-      sixteens[i] = 5'(octets[2*i]) + 5'(octets[2*i+1]);
-    end
-    return 6'(sixteens[0]) + 6'(sixteens[1]) + 6'(sixteens[2]);
+    return count;
   endfunction
 
 endmodule

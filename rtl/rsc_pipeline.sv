@@ -86,27 +86,89 @@ module rsc_pipeline
     else phase_b <= ~phase_b;
   end
 
-  // parse the head of the fifo
+  // head of the fifo, with its layout class
+  logic entry_vlan;
+  logic [15:0] entry_ether_type;
+  logic entry_ipv4;
+  logic entry_ipv6;
+  logic [7:0] entry_tcp_offset_byte;
+  logic [31:0] entry_option_start;
+  logic entry_timestamp;
+
+  assign entry_vlan = word_at(fifo_entry.header, 12) == 16'h8100;
+  assign entry_ether_type = entry_vlan ? word_at(fifo_entry.header, 16) : word_at(fifo_entry.header, 12);
+  assign entry_ipv4 = entry_ether_type == 16'h0800;
+  assign entry_ipv6 = entry_ether_type == 16'h86dd;
+
+  always_comb begin
+    case ({entry_vlan, entry_ipv6})
+      2'b00: begin
+        entry_tcp_offset_byte = byte_at(fifo_entry.header, 46);
+        entry_option_start = fifo_entry.header[8 * 54 +: 32];
+      end
+      2'b01: begin
+        entry_tcp_offset_byte = byte_at(fifo_entry.header, 66);
+        entry_option_start = fifo_entry.header[8 * 74 +: 32];
+      end
+      2'b10: begin
+        entry_tcp_offset_byte = byte_at(fifo_entry.header, 50);
+        entry_option_start = fifo_entry.header[8 * 58 +: 32];
+      end
+      default: begin
+        entry_tcp_offset_byte = byte_at(fifo_entry.header, 70);
+        entry_option_start = fifo_entry.header[8 * 78 +: 32];
+      end
+    endcase
+  end
+
+  // nop, nop, timestamp kind 8 length 10
+  assign entry_timestamp = (entry_tcp_offset_byte == 8'h80) & (entry_option_start == 32'h0a080101);
+
+  // The fifo read mux is registered in every b cycle, because pops happen only in a cycles and
+  // the read pointer moves only with a pop. An entry that the fifo shows valid in an a cycle
+  // passed the pointer synchronizer's first stage when the b cycle began, and the crossing's
+  // one-period bound settles its data by the end of that cycle, so no cycle is added to the pop.
+  fifo_entry_t head;
+  logic head_vlan;
+  logic head_ipv4;
+  logic head_ipv6;
+  logic head_timestamp;
+  logic head_clk;
+
+  rsc_clock_gate head_gate (
+    .clk(clk),
+    .enable(phase_b),
+    .test_en(test_en),
+    .gclk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= fifo_entry;
+    head_vlan <= entry_vlan;
+    head_ipv4 <= entry_ipv4;
+    head_ipv6 <= entry_ipv6;
+    head_timestamp <= entry_timestamp;
+  end
+
+  // parse the head
   logic [HDR_W-1:0] header;
-  assign header = fifo_entry.header;
+  assign header = head.header;
 
   logic has_vlan;
-  logic [15:0] ether_type;
   logic [8*40-1:0] ip_view;
   logic [8*16-1:0] tcp_view_v4;
   logic [8*16-1:0] tcp_view_v6;
   logic [8*16-1:0] tcp_view;
-  logic [8*12-1:0] option_view_v4;
-  logic [8*12-1:0] option_view_v6;
-  logic [8*12-1:0] option_view;
+  logic [8*8-1:0] timestamp_view_v4;
+  logic [8*8-1:0] timestamp_view_v6;
+  logic [8*8-1:0] timestamp_view;
 
-  assign has_vlan = word_at(header, 12) == 16'h8100;
-  assign ether_type = has_vlan ? word_at(header, 16) : word_at(header, 12);
+  assign has_vlan = head_vlan;
   assign ip_view = has_vlan ? header[8 * 18 +: 8 * 40] : header[8 * 14 +: 8 * 40];
   assign tcp_view_v4 = has_vlan ? header[8 * 38 +: 8 * 16] : header[8 * 34 +: 8 * 16];
   assign tcp_view_v6 = has_vlan ? header[8 * 58 +: 8 * 16] : header[8 * 54 +: 8 * 16];
-  assign option_view_v4 = has_vlan ? header[8 * 58 +: 8 * 12] : header[8 * 54 +: 8 * 12];
-  assign option_view_v6 = has_vlan ? header[8 * 78 +: 8 * 12] : header[8 * 74 +: 8 * 12];
+  assign timestamp_view_v4 = has_vlan ? header[8 * 62 +: 8 * 8] : header[8 * 58 +: 8 * 8];
+  assign timestamp_view_v6 = has_vlan ? header[8 * 82 +: 8 * 8] : header[8 * 78 +: 8 * 8];
 
   logic is_ipv4;
   logic is_ipv6;
@@ -118,10 +180,10 @@ module rsc_pipeline
   logic [127:0] source_address;
   logic [127:0] destination_address;
 
-  assign is_ipv4 = ether_type == 16'h0800;
-  assign is_ipv6 = ether_type == 16'h86dd;
+  assign is_ipv4 = head_ipv4;
+  assign is_ipv6 = head_ipv6;
   assign tcp_view = is_ipv6 ? tcp_view_v6 : tcp_view_v4;
-  assign option_view = is_ipv6 ? option_view_v6 : option_view_v4;
+  assign timestamp_view = is_ipv6 ? timestamp_view_v6 : timestamp_view_v4;
 
   // ipv4 without options or fragments, df set, tcp, not ce
   assign ipv4_ok = is_ipv4
@@ -163,7 +225,6 @@ module rsc_pipeline
   logic [15:0] destination_port;
   logic [31:0] tcp_seq;
   logic [31:0] tcp_ack;
-  logic [7:0] tcp_offset_byte;
   logic [7:0] tcp_flags;
   logic [15:0] tcp_window;
   logic has_timestamp;
@@ -175,19 +236,17 @@ module rsc_pipeline
     assign tcp_seq[8 * (3 - i) +: 8] = tcp_view[8 * (4 + i) +: 8];
     assign tcp_ack[8 * (3 - i) +: 8] = tcp_view[8 * (8 + i) +: 8];
   end
-  assign tcp_offset_byte = tcp_view[12 * 8 +: 8];
   assign tcp_flags = tcp_view[13 * 8 +: 8];
   assign tcp_window = {tcp_view[14 * 8 +: 8], tcp_view[15 * 8 +: 8]};
 
-  // nop, nop, timestamp kind 8 length 10
-  assign has_timestamp = (tcp_offset_byte == 8'h80) & (option_view[0 +: 32] == 32'h0a080101);
-  assign tcp_ok = ((tcp_offset_byte == 8'h50) | has_timestamp) & ((tcp_flags & 8'hf7) == 8'h10);
+  assign has_timestamp = head_timestamp;
+  assign tcp_ok = ((tcp_view[12 * 8 +: 8] == 8'h50) | has_timestamp) & ((tcp_flags & 8'hf7) == 8'h10);
 
   logic [31:0] tcp_tsval;
   logic [31:0] tcp_tsecr;
   for (genvar i = 0; i < 4; i++) begin : g_ts_long
-    assign tcp_tsval[8 * (3 - i) +: 8] = has_timestamp ? option_view[8 * (4 + i) +: 8] : 8'h00;
-    assign tcp_tsecr[8 * (3 - i) +: 8] = has_timestamp ? option_view[8 * (8 + i) +: 8] : 8'h00;
+    assign tcp_tsval[8 * (3 - i) +: 8] = has_timestamp ? timestamp_view[8 * i +: 8] : 8'h00;
+    assign tcp_tsecr[8 * (3 - i) +: 8] = has_timestamp ? timestamp_view[8 * (4 + i) +: 8] : 8'h00;
   end
 
   // sideband
@@ -197,11 +256,11 @@ module rsc_pipeline
   logic csum_ok;
   descriptor_t descriptor;
 
-  assign payload_len = fifo_entry.tuser[TU_LEN_LSB +: 16];
-  assign payload_csum = fifo_entry.tuser[TU_CSUM_LSB +: 16];
-  assign new_flow = fifo_entry.tuser[TU_NEW_FLOW] | fifo_entry.resync;
-  assign csum_ok = fifo_entry.tuser[TU_CSUM_OK];
-  assign descriptor = {fifo_entry.tuser[TU_ADDR_LSB +: 48], payload_len};
+  assign payload_len = head.tuser[TU_LEN_LSB +: 16];
+  assign payload_csum = head.tuser[TU_CSUM_LSB +: 16];
+  assign new_flow = head.tuser[TU_NEW_FLOW] | head.resync;
+  assign csum_ok = head.tuser[TU_CSUM_OK];
+  assign descriptor = {head.tuser[TU_ADDR_LSB +: 48], payload_len};
 
   // layout code
   layout_t layout;
@@ -221,7 +280,7 @@ module rsc_pipeline
 
   // the sender's header length must equal the parsed one, else the template and the rewrite disagree
   logic coalescable;
-  assign coalescable = (ipv4_ok | ipv6_ok) & tcp_ok & (payload_len != 16'd0) & csum_ok & (fifo_entry.hdr_len == layout.hdr_len);
+  assign coalescable = (ipv4_ok | ipv6_ok) & tcp_ok & (payload_len != 16'd0) & csum_ok & (head.hdr_len == layout.hdr_len);
 
   // tuple tag: every field the rewriter leaves alone, folded to ten bits with a rotation per chunk
   localparam int TAG_SOURCE_W = 96 + 16 + 8 + 8 + 20 + 128 + 128 + 32 + 3;
@@ -297,6 +356,7 @@ module rsc_pipeline
   logic lookup_open;
   logic lookup_template_valid;
   logic lookup_suspect;
+  logic head_lookup_open;
 
   // rule 5: egress work ahead of the head segment's own flush
   logic [5:0] egress_wait;
@@ -305,6 +365,18 @@ module rsc_pipeline
   logic [6:0] head_start;
   logic pop_blocked;
   logic head_open;
+
+  // only a head whose context holds an open aggregate can force a flush
+  // The head's own context is looked up, not the issued one, so that the pop waits for neither
+  // the flush injection nor its lookup. A pop issues the head, so the two agree whenever it matters.
+  logic [7:0] head_ctx;
+  logic head_in_range;
+  logic head_hit;
+
+  assign head_ctx = head.tuser[TU_CTX_LSB +: 8];
+  assign head_in_range = head_ctx < 8'(CONTEXTS);
+  assign head_hit = bypass_valid & head_in_range & (head_ctx[CTX_W-1:0] == bypass_ctx);
+  assign head_open = head_in_range & (head_hit ? bypass_open : head_lookup_open);
 
   assign wait_ahead = (backlog_beats > egress_wait) ? backlog_beats : egress_wait;
   assign head_start = 7'(wait_ahead) + (emit_push ? 7'(p2_beats) : 7'd0);
@@ -328,7 +400,7 @@ module rsc_pipeline
 
   always_comb begin
     issue_valid = p1_hold | inject | fifo_pop;
-    issue_ctx = fifo_entry.tuser[TU_CTX_LSB +: 8];
+    issue_ctx = head_ctx;
     issue_seq = tcp_seq;
     if (inject) issue_ctx = 8'(flush_ctx);
     if (p1_hold) begin
@@ -339,9 +411,6 @@ module rsc_pipeline
 
   assign issue_in_range = issue_ctx < 8'(CONTEXTS);
   assign issue_hit = bypass_valid & issue_in_range & (issue_ctx[CTX_W-1:0] == bypass_ctx);
-
-  // only a head whose context holds an open aggregate can force a flush
-  assign head_open = issue_in_range & (issue_hit ? bypass_open : lookup_open);
 
   // p1 registers
   logic p1_hit;
@@ -426,7 +495,7 @@ module rsc_pipeline
     p1_byte_room_negative <= byte_room_negative;
     p1_closes_alone <= closes_alone;
     p1_count_limit <= count_limit;
-    p1_fifo_hdr_len <= fifo_entry.hdr_len;
+    p1_fifo_hdr_len <= head.hdr_len;
     p1_layout <= layout;
     p1_desc <= descriptor;
     p1_header <= header;
@@ -592,7 +661,7 @@ module rsc_pipeline
       append_p2 <= 1'b0;
       events <= '0;
       // the mark reaches the flops behind the bypass too
-      if (fifo_pop & fifo_entry.resync) bypass_suspect <= 1'b1;
+      if (fifo_pop & head.resync) bypass_suspect <= 1'b1;
     end
   end
 
@@ -656,6 +725,11 @@ module rsc_pipeline
     .lookup_open(lookup_open),
     .lookup_template_valid(lookup_template_valid),
     .lookup_suspect(lookup_suspect),
+    .head_ctx(head_ctx[CTX_W-1:0]),
+    .head_open(head_lookup_open),
+    .decide_valid(state_write),
+    .decide_ctx(p1_ctx[CTX_W-1:0]),
+    .decide_change(opened | closed),
     .update_valid(state_write_p2),
     .update_ctx(bypass_ctx),
     .update_open(bypass_open),
@@ -663,7 +737,7 @@ module rsc_pipeline
     .update_suspect(bypass_suspect),
     .update_opened(opened_p2),
     .update_closed(closed_p2),
-    .resync_mark(fifo_pop & fifo_entry.resync),
+    .resync_mark(fifo_pop & head.resync),
     .slot(slot),
     .flush_take(inject),
     .flush_valid(flush_valid),
