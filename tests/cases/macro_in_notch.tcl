@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set die [$block getBBox]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {[$die xMax] - 20000}] [expr {[$die yMax] - 40000}]
     break
   }

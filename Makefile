@@ -1,0 +1,92 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PYTHON_EXE
+
+DESIGN_NICKNAME ?= alphorn_rsc
+BUILD ?= $(CURDIR)/build/flow/$(DESIGN_NICKNAME)
+SDC ?= $(CURDIR)/constraints/func.sdc
+VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RUN_RECORDS ?= $(CURDIR)/runs
+
+# The platform overwrites DONT_USE_CELLS, so it is set here on make's command line.
+# DFFHQx4 has no scan twin, and of SDF* and ICG* only the cells in use are lifted.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(BUILD)/orfs \
+  DESIGN_NICKNAME=$(DESIGN_NICKNAME) \
+  VERILOG_FILES="$(VERILOG_FILES)" \
+  SDC_FILE=$(SDC) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+STAGE = flow/scripts/stage
+config_blocks = $(shell awk -v RS= 'NR == 1 || /^\# ($(1))\n/' flow/config.mk | sha256sum | cut -c1-16) $(MAKEOVERRIDES)
+COMMON = design files|macros|corners
+
+run_tcl = env STAGE_IN=$(1) STAGE_OUT=$(2) SDC=$(SDC) BUILD=$(BUILD) \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
+
+.PHONY: all synth floorplan macros pins pdn scan place stitch report check ci clean_flow
+
+all: report
+
+synth:
+	$(STAGE) synth $(BUILD)/1_synth.odb "$(call config_blocks,$(COMMON)|synthesis) $(DONT_USE)" \
+	  $(VERILOG_FILES) $(SDC) flow/scripts/synth.sh flow/scripts/cell_count.py -- \
+	  env ORFS_COMMAND='$(ORFS)' flow/scripts/synth.sh $(BUILD) $(RUN_RECORDS)
+
+floorplan: synth
+	$(STAGE) floorplan $(BUILD)/2_floorplan.odb "$(call config_blocks,$(COMMON)|floorplan)" \
+	  $(BUILD)/1_synth.odb flow/floorplan.tcl flow/scripts/open.tcl -- \
+	  $(call run_tcl,$(BUILD)/1_synth.odb,$(BUILD)/2_floorplan.odb,flow/floorplan.tcl)
+
+macros: floorplan
+	$(STAGE) macros $(BUILD)/3_macros.odb "$(call config_blocks,$(COMMON)|floorplan|macros)" \
+	  $(BUILD)/2_floorplan.odb flow/macros.tcl flow/scripts/open.tcl -- \
+	  $(call run_tcl,$(BUILD)/2_floorplan.odb,$(BUILD)/3_macros.odb,flow/macros.tcl)
+
+pins: macros
+	$(STAGE) pins $(BUILD)/4_pins.odb "$(call config_blocks,$(COMMON)|pins)" \
+	  $(BUILD)/3_macros.odb flow/pins.tcl flow/scripts/open.tcl -- \
+	  $(call run_tcl,$(BUILD)/3_macros.odb,$(BUILD)/4_pins.odb,flow/pins.tcl)
+
+pdn: pins
+	$(STAGE) pdn $(BUILD)/5_pdn.odb "$(call config_blocks,$(COMMON)|power grid)" \
+	  $(BUILD)/4_pins.odb flow/pdn.tcl flow/scripts/open.tcl -- \
+	  $(call run_tcl,$(BUILD)/4_pins.odb,$(BUILD)/5_pdn.odb,flow/pdn.tcl)
+
+scan: pdn
+	$(STAGE) scan $(BUILD)/6_scan.odb "$(call config_blocks,$(COMMON)|scan)" \
+	  $(BUILD)/5_pdn.odb flow/scan_swap.tcl flow/scripts/open.tcl -- \
+	  $(call run_tcl,$(BUILD)/5_pdn.odb,$(BUILD)/6_scan.odb,flow/scan_swap.tcl)
+
+place: scan
+	$(STAGE) place $(BUILD)/7_place.odb "$(call config_blocks,$(COMMON)|global placement)" \
+	  $(BUILD)/6_scan.odb $(SDC) flow/place.tcl flow/scripts/open.tcl -- \
+	  $(call run_tcl,$(BUILD)/6_scan.odb,$(BUILD)/7_place.odb,flow/place.tcl)
+
+stitch: place
+	$(STAGE) stitch $(BUILD)/8_stitch.odb "$(call config_blocks,$(COMMON)|scan)" \
+	  $(BUILD)/7_place.odb flow/scan_stitch.tcl flow/scripts/open.tcl -- \
+	  $(call run_tcl,$(BUILD)/7_place.odb,$(BUILD)/8_stitch.odb,flow/scan_stitch.tcl)
+
+report: stitch
+	$(STAGE) report $(BUILD)/reports/place.rpt "$(call config_blocks,$(COMMON)|global placement)" \
+	  $(BUILD)/8_stitch.odb $(SDC) flow/report.tcl flow/scripts/open.tcl flow/scripts/shapes.tcl \
+	  flow/scripts/layout_png.py -- \
+	  $(call run_tcl,$(BUILD)/8_stitch.odb,$(BUILD)/reports/place.rpt,flow/report.tcl)
+
+CHECK_DB ?= $(BUILD)/8_stitch.odb
+
+check: report
+	env STAGE_IN=$(CHECK_DB) SDC=$(SDC) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan RUN_LOG_NAME_STEM=check_floorplan
+
+ci:
+	signoff run signoff/alphorn_rsc.toml --only lock,design,bench
+	$(MAKE) check
+	signoff run signoff/alphorn_rsc.toml --early $(BUILD)/8_stitch.odb
+
+clean_flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,98 @@
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+KIT_LEF = $(PLATFORM_DIR)/lef
+KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
+
+export DESIGN_NAME = alphorn_rsc
+export DESIGN_NICKNAME ?= alphorn_rsc
+export PLATFORM = asap7
+
+# six threads share the machine with other jobs
+export NUM_CORES = 6
+
+# design files
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))'))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# macros
+export ADDITIONAL_LEFS = $(KIT_LEF)/fakeram_256x128.lef \
+                         $(KIT_LEF)/fakeram_256x64.lef \
+                         $(KIT_LEF)/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(KIT_LIB)/fakeram_256x128.lib \
+                         $(KIT_LIB)/fakeram_256x64.lib \
+                         $(KIT_LIB)/fakeregfile_128x64.lib
+
+# corners
+# LVT for flops, clock buffers and logic; SLVT comes later by swap within its cap
+export ASAP7_USE_VT = LVT
+# synthesis maps at the slow corner, not the platform's fast default
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# the first -period in the SDC need not be core_clk
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# no full-adder chains: the bypass loop and checksums need fast adders
+export ADDER_MAP_FILE :=
+# keep every module so that cells are counted by unit
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan
+# the specification's starting utilization over the L, its bounding box and its notch
+export CORE_UTILIZATION = 53
+export FLOORPLAN_ASPECT = 1.5
+export NOTCH_WIDTH = 0.40
+export NOTCH_HEIGHT = 0.45
+# rails on the die's edge lose their vias, so the rows stand back from it
+export CORE_MARGIN = 1.08
+# the kit's tap rule is 30 um, and taps alternate between rows, so no cell is over 15 um from one
+export TAP_DISTANCE = 30
+
+# macros
+# the specification's least channel on a macro's pin side
+export MACRO_CHANNEL = 10
+export MACRO_HALO = 2
+# the bank row and the templates sit above the egress strip
+export EGRESS_STRIP = 20
+# the bypass loop's logic sits between the state RFs
+export STATE_CHANNEL = 20
+# room between the state RFs and the notch for the ingress pins' logic
+export NOTCH_CLEARANCE = 20
+
+# pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# power grid
+# the block's grid ends on M7, whose straps are its supply pins, and M8 and M9 stay free for the top
+export PDN_M7_PITCH = 10.8
+# pdngen's stock vias between M6 and M7 break the V6 spacing rule
+export PDN_M7_CUT_PITCH = 0.34 0.08
+
+# global placement
+# placed utilization over the L, with taps and repair buffers, may rise this far before the tree
+export PLACE_UTILIZATION_MAX = 68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# setup repair at placement levels off after about 60 moves, at a second each on this block
+export PLACE_REPAIR_ITERATIONS = 100
+# signals stay on M1 to M7, M8 and M9 carry the top's grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan
+# the specification's chain count, shared by the clock branches in proportion to their flops
+export SCAN_CHAINS = 16
+# flops of synchronizers stay plain, so that no chain passes through a first stage
+export SCAN_EXCLUDE = sync[^/]*/
+export SCAN_DOMAINS = core_clk mac_clk cfg_clk
+# chains snake through bands of this height
+export SCAN_BAND = 10
+# longest chain over the mean length
+export SCAN_BALANCE = 1.25
+# scan enable buffered along each chain, one buffer a run of this many flops
+export SCAN_ENABLE_FANOUT = 32
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L

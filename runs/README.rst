@@ -1,0 +1,37 @@
+Runs
+====
+
+The flow through global placement is run by ``make report`` from the repository's
+root, and ``make check`` holds its result to the floorplan and scan targets. Each stage
+keeps its database under ``build/flow/alphorn_rsc/`` and runs again only when the hash
+of its input files and its settings changes. Every figure below is from the slow corner
+with placement parasitics and ideal clocks, in the func mode with the func SDC (5%
+derates, 10% on the typical-only macros, and the specified uncertainty). Hold is the
+worst over the slow and fast corners with ideal clocks. No run has reached detailed
+routing, so there is no DRC count yet.
+
+================================= ========= ======================== ======== ========= ======== ======= ==========
+run                               stage     WNS core/mac/cfg (ps)    TNS (ns) hold (ps) overflow DRC     area (um2)
+================================= ========= ======================== ======== ========= ======== ======= ==========
+`run 1 <run1_baseline.rst>`_      placement -883.2 / -200.2 / +485.3 -439.4   -10.9     not run  not run 23,593
+`run 2 <run2_timing_driven.rst>`_ placement -310.4 / -90.1 / +544.1  -45.7    -10.5     57       not run 23,799
+`run 3 <run3_place_repair.rst>`_  placement -192.8 / -83.8 / +494.1  -12.9    -10.0     31       not run 23,802
+`run 4 <run4_latest_rtl.rst>`_    placement -43.5 / +129.0 / +422.8  -2.5     -9.5      16       not run 24,052
+`run 5 <run5_latest_rtl.rst>`_    placement -2.2 / +154.4 / +444.5   -0.005   -10.0     15       not run 23,992
+================================= ========= ======================== ======== ========= ======== ======= ==========
+
+Area is the standard cells (taps included) and the macros. Utilization over the L was
+54.2% in run 1, 53.7% in runs 2 and 3 and 53.5% in runs 4 and 5. The floorplan stages' own findings are in
+``floorplan.rst``.
+
+The cells of each unit at synthesis are in ``cell_count.rst``.
+
+``scripts/check_floorplan`` passed on the databases of runs 2 to 5. On run 2's
+database with one state RF moved into the notch (``tests/cases/macro_in_notch.tcl``) it failed, as it must::
+
+    FAIL macro u_pipeline/g_state_file\[0\].state_file/u_macro at 264.742 149.810 to 273.102 183.410 is outside the L
+    FAIL macro u_pipeline/g_state_file\[0\].state_file/u_macro at 264.742 is off the site grid
+    FAIL macro u_pipeline/g_state_file\[0\].state_file/u_macro at 149.810 is off the row grid
+    FAIL macro u_pipeline/g_state_file\[0\].state_file/u_macro has no 10 um channel inside the L on its pin side
+    check_floorplan: 4 failures
+
