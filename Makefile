@@ -27,7 +27,7 @@ COMMON = design files|macros|corners
 run_tcl = env STAGE_IN=$(1) STAGE_OUT=$(2) SDC=$(SDC) BUILD=$(BUILD) \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
 
-.PHONY: all synth floorplan macros pins pdn scan place stitch report check ci clean_flow
+.PHONY: all synth floorplan macros pins pdn scan place stitch report check ci model xcheck clean_flow
 
 all: report
 
@@ -84,9 +84,13 @@ check: report
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan RUN_LOG_NAME_STEM=check_floorplan
 
 ci:
-	signoff run signoff/alphorn_rsc.toml --only lock,design,bench
-	$(MAKE) check
-	signoff run signoff/alphorn_rsc.toml --early $(BUILD)/8_stitch.odb
+	scripts/run_ci
+
+model:
+	$(MAKE) -C model/murphi all
+
+xcheck:
+	bash tests/reset_xcheck/run.sh
 
 clean_flow:
 	rm -rf $(BUILD)
