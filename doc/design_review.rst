@@ -7,7 +7,7 @@ nothing else, to reviewers who had no part in it. They worked concrete cases
 through it step by step and reported only faults that they could show. A
 second review of the fixed plan did the same (S1 to S6). The protocol models,
 run on the fixed plan before the RTL, found the faults M1 to M4, and the
-saturation run of the testbench on the RTL found V1. Each finding below has been fixed in the specification unless it is marked open.
+saturation run of the testbench on the RTL found V1, and reading the emit buffer's read priority found V2. Each finding below has been fixed in the specification unless it is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +344,13 @@ saturation run of the testbench on the RTL found V1. Each finding below has been
        holds an open aggregate, and its egress-wait count W ignores template
        writes, which send no beat.
      - ``saturation`` (rebinding traffic)
+   * - V2
+     - A forced flush of more than eight descriptors is followed by injected
+       age or register flushes while the FIFO is empty. Each injected close
+       takes the next B cycle with its row 2c read, which has priority, so the
+       forced flush's row 2c+1 read waits and its first header beat leaves
+       18 cycles after the pop, not 12.
+     - serious
+     - No flush is injected while a row 2c+1 read is unread.
+     - ``latency`` (10 and 16 descriptors among injected flushes; 18 cycles
+       on a copy without the fix)

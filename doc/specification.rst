@@ -393,6 +393,13 @@ and the pipeline otherwise stalls with the operation held in P1. P1 counts
 the free entries after the push of the previous slot. Pushes happen only in
 A cycles, so the count seen in the B cycle is exact.
 
+The FIFO's read mux output is captured in a head register in every B cycle,
+so that P0 parses from flops. Pops happen only in A cycles and the read
+pointer moves only on a pop, so the head register always holds the entry that
+the next pop takes. An entry shown valid in an A cycle had passed the first
+pointer synchronizer stage when the B cycle began, and the bound of 1 ns on
+``mac_clk`` to ``core_clk`` paths settles its data by the end of that cycle.
+
 The pop is decided combinationally in the A cycle from the FIFO's valid
 output, CTRL.enable, a held segment, an injected flush and ordering rule 5.
 Age and register flushes are injected into slots in which P0 has nothing to
@@ -963,7 +970,12 @@ empty, it is at most 10.
    * - 10
      - the egress output register holds the first header beat on the port
 
-Under load, rule 5 keeps L at 12 or less.
+Under load, rule 5 keeps L at 12 or less. No flush is injected while a row
+2c+1 read of any emit entry is still unread. Otherwise injected closes, whose
+row 2c reads take every following B cycle, could hold back the row 2c+1 read
+of a forced flush of more than eight descriptors, and the egress, which starts
+a packet only once both its reads are issued, would send its first beat late.
+The latency run sweeps age and register flushes across such a forced flush.
 
 Header FIFO depth
 -----------------
@@ -1093,8 +1105,8 @@ synthesis, and are not changed after it.
    * - upper arm, at the inside corner and left of it
      - FIFO read mux, P0 to P2, validator, the three state register files
        facing one channel
-     - the 872-bit FIFO read goes straight into P0, and the bypass loop sits
-       between the register files
+     - the 872-bit FIFO read goes straight into the head register ahead of
+       P0, and the bypass loop sits between the register files
    * - upper left
      - flush scheduler arrays, registers
      - AXI4-Lite and scan pins on the left edge
