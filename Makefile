@@ -29,7 +29,7 @@ COMMON = design files|macros|corners
 run_tcl = env STAGE_IN=$(1) STAGE_OUT=$(2) SDC=$(SDC) BUILD=$(BUILD) \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
 
-.PHONY: all synth floorplan macros pins pdn scan place stitch report check cts grt route eco final gds views ci signoff \
+.PHONY: all synth floorplan macros pins pdn scan place stitch report check cts grt route eco_spef eco final gds views ci signoff \
   model xcheck clean_flow
 
 all: report
@@ -99,11 +99,16 @@ route: grt
 	  $(BUILD)/10_grt.odb flow/detail_route.tcl flow/scripts/open.tcl -- \
 	  $(call run_tcl,$(BUILD)/10_grt.odb,$(BUILD)/11_route.odb,flow/detail_route.tcl)
 
-eco: route
+eco_spef: route
+	$(STAGE) eco_spef $(BUILD)/11_route.spef "$(call config_blocks,$(COMMON)|routing)" \
+	  $(BUILD)/11_route.odb flow/extract.tcl flow/scripts/open.tcl -- \
+	  $(call run_tcl,$(BUILD)/11_route.odb,$(BUILD)/11_route.spef,flow/extract.tcl)
+
+eco: eco_spef
 	$(STAGE) eco $(BUILD)/12_eco.odb "$(call config_blocks,$(COMMON)|clock tree|hold|routing|detailed routing|eco)" \
-	  $(BUILD)/11_route.odb $(SDC) flow/flow.sdc flow/eco.tcl flow/scripts/open.tcl \
+	  $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(SDC) flow/flow.sdc flow/eco.tcl flow/scripts/open.tcl \
 	  flow/scripts/hold.tcl flow/scripts/mend_hold.tcl -- \
-	  $(call run_tcl,$(BUILD)/11_route.odb,$(BUILD)/12_eco.odb,flow/eco.tcl)
+	  env ECO_SPEF=$(BUILD)/11_route.spef $(call run_tcl,$(BUILD)/11_route.odb,$(BUILD)/12_eco.odb,flow/eco.tcl)
 
 final: eco
 	$(STAGE) final $(FINAL)/final.odb "$(call config_blocks,$(COMMON))" \

@@ -115,6 +115,9 @@ export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_MUXES = u_core_clk_mux u_mac_clk_mux u_cfg_clk_mux
 export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+# the clock gates' test enable and the scan enable chain nets, buffered in groups
+export TEST_ENABLE_FANOUT = 16
+export TEST_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export DIVIDER_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # the tree stage shares the machine with routing runs
@@ -181,8 +184,9 @@ export DETAILED_ROUTE_ITERATIONS = 20
 # eco
 # Run 8's repair stopped at its first setup move with RSZ-0074: the global router, started
 # incrementally on the routed database, found a route to one of four pins of a net near the
-# notch. That run's ECO therefore only extracts, reports and checks antennas.
-export ECO_REPAIR = 0
+# notch, whose pins were off their tracks. They are on their tracks since, and the repair
+# reads the SPEF of a session of its own, so it is enabled again.
+export ECO_REPAIR = 1
 export ECO_HOLD_ROUNDS = 4
 # a delay cell takes about 64 ps at the slow corner
 export ECO_HOLD_SETUP_ROOM = 80

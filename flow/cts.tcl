@@ -352,6 +352,61 @@ set groups [split_sinks $cfg_registers $::env(CLOCK_GROUP_SINKS)]
 foreach entry [first_stages $groups [lrepeat [llength $groups] $cfg_root] clock_first_cfg_clk] {
   lappend cfg_sinks {*}[lindex $entry 4]
 }
+# test enable fan-out
+# The clones share their gate's test enable, and the flow's SDC holds that net by case
+# analysis, so repair_design leaves it alone: in run 9 one AND2x2 drove 1,528 clock gates'
+# SE pins and the 16 scan enable chain buffers, with 29.9 ns of slew at global routing,
+# and a chain buffer drove up to 43 run buffers along its chain with about 1 ns. Each such
+# net gets a tree of buffers, each at the centre of a compact group of at most
+# TEST_ENABLE_FANOUT loads, level by level until the driver has no more than that.
+proc fanout_tree {net fanout master_name prefix} {
+  set master [[ord::get_db] findMaster $master_name]
+  set level 0
+  while 1 {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $fanout} {
+      return $level
+    }
+    set index 0
+    foreach group [split_sinks $loads $fanout] {
+      set name ${prefix}_${level}_[incr index]
+      set buffer [odb::dbInst_create $::block $master $name]
+      lassign [legal_point {*}[sinks_centre $group]] x y
+      $buffer setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set output [odb::dbNet_create $::block ${name}_out]
+      [$buffer findITerm Y] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    incr level
+  }
+}
+set test_enable_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && [lsearch -exact $test_enable_nets $net] < 0} {
+      lappend test_enable_nets $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^scan_enable_chain[0-9]+$} [$net getName]]} {
+    lappend test_enable_nets $net
+  }
+}
+foreach net $test_enable_nets {
+  set name [$net getName]
+  set count [llength [$net getITerms]]
+  set levels [fanout_tree $net $::env(TEST_ENABLE_FANOUT) $::env(TEST_ENABLE_BUFFER) \
+    test_enable_[regsub -all {[^A-Za-z0-9]} $name _]]
+  puts "test enable fan-out: $name, $count pins, $levels levels of buffers"
+}
+
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -39,7 +39,10 @@ proc mend_antennas {} {
   global_connect
 }
 
-extract
+# parasitics of the routed database, extracted in a session of its own
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -59,15 +62,26 @@ foreach inst [$block getInsts] {
 }
 
 # repair on extracted parasitics
+# A failed repair (run 8: RSZ-0074 in the incremental global route) leaves the routed
+# database as it was, and says so.
 remove_fillers
-global_route -start_incremental
-if {$setup < 0} {
-  repair_timing -setup -skip_pin_swap -setup_margin 0 -max_iterations $::env(ECO_SETUP_ITERATIONS)
+set started [clock seconds]
+if {[catch {
+  global_route -start_incremental
+  if {$setup < 0} {
+    repair_timing -setup -skip_pin_swap -setup_margin 0 -max_iterations $::env(ECO_SETUP_ITERATIONS)
+  }
+  # Hold repair with incremental routing took seconds a cell at global route, so the short
+  # endpoints get delay cells straight in front of their pins, a round at a time.
+  mend_hold $::env(ECO_HOLD_ROUNDS)
+  detailed_placement
+} message]} {
+  puts "eco: REPAIR FAILED after [expr {[clock seconds] - $started}] s: $message"
+  puts "eco: the routed database goes on unrepaired"
+  file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
+  exit
 }
-# Hold repair with incremental routing took seconds a cell at global route, so the short
-# endpoints get delay cells straight in front of their pins, a round at a time.
-mend_hold $::env(ECO_HOLD_ROUNDS)
-detailed_placement
+puts "eco: repair took [expr {[clock seconds] - $started}] s"
 
 # Wires of every net on a new, moved or resized cell are taken off, so that the router
 # connects them again.

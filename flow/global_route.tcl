@@ -33,6 +33,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+puts "hold: [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max -1e-12]] endpoints short at global-route parasitics"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
 save_stage
