@@ -460,8 +460,9 @@ dict for {group value} $arrivals {
   }
 }
 set core_median [percentile $core_values 0.5]
-# The first pass takes half the cells that the nominal delay asks for, and later passes
-# use the delay that a cell was seen to add.
+# The first pass takes half the cells that the nominal delay asks for, rounded up (run 9
+# asked for one, took none and left cfg_clk 4.8 ps early), and later passes use the delay
+# that a cell was seen to add.
 set cfg_driver [trunk_driver u_cfg_clk_mux]
 set cell_delay $::env(CLOCK_PAD_DELAY)
 set previous ""
@@ -472,7 +473,7 @@ for {set pass 1} {$pass <= $::env(CLOCK_PAD_PASSES)} {incr pass} {
   }
   set count [expr {int(round(($core_median + $::env(CFG_CLOCK_LAG) - $cfg_median) / $cell_delay))}]
   if {$pass == 1} {
-    set count [expr {$count / 2}]
+    set count [expr {($count + 1) / 2}]
   }
   puts [format "cfg_clk: median %.1f ps against core_clk %.1f ps, %d delay cells" $cfg_median $core_median $count]
   if {$count <= 0} {

@@ -62,14 +62,17 @@ foreach inst [$block getInsts] {
 }
 
 # repair on extracted parasitics
-# A failed repair (run 8: RSZ-0074 in the incremental global route) leaves the routed
-# database as it was, and says so.
+# Setup repair on run 8's routed database stopped at its first move with RSZ-0074 (the
+# resizer found an incomplete global route for a net), so a failed setup repair is reported
+# and hold is mended all the same. Any other failure leaves the routed database as it was.
 remove_fillers
 set started [clock seconds]
 if {[catch {
   global_route -start_incremental
-  if {$setup < 0} {
+  if {$setup < 0 && [catch {
     repair_timing -setup -skip_pin_swap -setup_margin 0 -max_iterations $::env(ECO_SETUP_ITERATIONS)
+  } message]} {
+    puts "eco: SETUP REPAIR FAILED: $message"
   }
   # Hold repair with incremental routing took seconds a cell at global route, so the short
   # endpoints get delay cells straight in front of their pins, a round at a time.
