@@ -118,6 +118,7 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 # the clock gates' test enable and the scan enable chain nets, buffered in groups
 export TEST_ENABLE_FANOUT = 16
 export TEST_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export TEST_ENABLE_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export DIVIDER_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # the tree stage shares the machine with routing runs
