@@ -469,8 +469,9 @@ it is marked open.
      - moderate
      - The clone script writes a map from each clone to its gate, and
        equivalence runs with clones of one gate merged back.
-     - open. Sign-off equiv and rtl on the next routed netlist, and a mutant
-       that moves one clone's enable to another net.
+     - open. Sign-off equiv passed on run 10's global-route database (1,529
+       clock gates) against its synthesis netlist. The rtl check on a routed
+       netlist and the clone mutant are still to run.
    * - D5
      - ``cfg_clk`` arrives 1.0 to 42.4 ps after ``core_clk`` in tree build 2,
        outside the planned 0 to 40 ps, and the divider's tap (the trunk's first
@@ -478,8 +479,10 @@ it is marked open.
      - minor
      - The divider is named on the trunk driver's output, and the
        ``cfg_clk`` delay cells are set from the per-pair offset.
-     - open. The own clock script's ``cfg_clk`` offset at SS, TT and FF, and
-       hold at FF both ways.
+     - open. Run 10's tree stage puts the ``cfg_clk`` median 14.8 ps after the
+       ``core_clk`` median at SS (placement estimate), with the divider on the
+       trunk driver's output. The offset on the routed database at SS, TT and
+       FF, and hold at FF both ways, are still to be read.
    * - D6
      - A clone leads its registers by only the 76.4 ps gate stage, so the
        -200.7 ps at the clone enables before repair comes mostly from the

@@ -46,9 +46,31 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# clock nets with Rect Only markers
+# The router could not draw the joins of the double-width rule on M5 within the layer's
+# rectangle-only rule (run 10: 64 markers on 15 trunk, H-tree and tap nets, unchanged
+# over its last passes). Those nets lose the rule and are routed again at default width.
+set rect_nets [dict create]
+set file [open $reports/route_drc.rpt]
+set type ""
+foreach line [split [read $file] \n] {
+  if {[regexp {^violation type: (.*)$} $line -> type]} {
+    continue
+  }
+  if {$type eq "Rect Only" && [regexp {srcs: net:(\S+)} $line -> name]} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name from the route's DRC report"
+    }
+    dict set rect_nets $name $net
+  }
+}
+close $file
+puts "eco: [dict size $rect_nets] clock nets with Rect Only markers"
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup >= 0 && $hold >= 0 || !$::env(ECO_REPAIR)} {
+if {$setup >= 0 && $hold >= 0 && [dict size $rect_nets] == 0 || !$::env(ECO_REPAIR)} {
   puts "eco: no repair, setup $setup, hold $hold, repair enabled $::env(ECO_REPAIR)"
   # extraction dropped the router's patches, so the routed database goes on as it was read
   file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
@@ -101,6 +123,10 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $rect_nets {
+  $net setNonDefaultRule NULL
+  dict set touched $name $net
 }
 puts "eco: rerouting [dict size $touched] nets"
 dict for {name net} $touched {
