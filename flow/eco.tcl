@@ -87,6 +87,11 @@ foreach inst [$block getInsts] {
 # Setup repair on run 8's routed database stopped at its first move with RSZ-0074 (the
 # resizer found an incomplete global route for a net), so a failed setup repair is reported
 # and hold is mended all the same. Any other failure leaves the routed database as it was.
+# The rule is cleared before the incremental global route starts, because clearing it
+# under that route's callbacks crashed OpenROAD (signal 11 in setNonDefaultRule).
+dict for {name net} $rect_nets {
+  $net setNonDefaultRule NULL
+}
 remove_fillers
 set started [clock seconds]
 if {[catch {
@@ -125,7 +130,6 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {name net} $rect_nets {
-  $net setNonDefaultRule NULL
   dict set touched $name $net
 }
 puts "eco: rerouting [dict size $touched] nets"
