@@ -185,9 +185,11 @@ export DETAILED_ROUTE_ITERATIONS = 20
 # eco
 # Run 8's repair stopped at its first setup move with RSZ-0074: the global router, started
 # incrementally on the routed database, found a route to one of four pins of a net near the
-# notch, whose pins were off their tracks. They are on their tracks since, and the repair
-# reads the SPEF of a session of its own, so it is enabled again.
-export ECO_REPAIR = 1
+# notch, whose pins were off their tracks. On run 10's routed database the setup repair
+# stopped with RSZ-0074 again (a net in the emit buffer), and the ECO route of the 5,800
+# hold cells, 16,000 nets in all, stopped in its third pass with DRT-1231 (a flop's D pin
+# without an access point). Run 10 therefore goes on without repair.
+export ECO_REPAIR = 0
 export ECO_HOLD_ROUNDS = 4
 # a delay cell takes about 64 ps at the slow corner
 export ECO_HOLD_SETUP_ROOM = 80
