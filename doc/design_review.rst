@@ -435,8 +435,10 @@ it is marked open.
      - The specification states whether the limit is read with the late
        derate. The latest sink comes to 330 ps on routed parasitics, mainly by
        cutting the distribution (a buffer at each tap, or repeated branches).
-     - open. The own clock script on the routed database at SS, with and
-       without derate, and the tree report per stage.
+     - open. On run 10's routed database the own clock script reads
+       ``core_clk`` 367.9 to 481.1 ps at SS without derate, against 303.8 to
+       355.8 ps estimated at the tree stage. The per-stage split on extracted
+       wires is still to be read.
    * - D2
      - The trunk and H-tree are estimated on double-width M6 and M5, but the
        router may take them to M2 to M4. A 1% detour on the unrepeated 151 um
@@ -448,8 +450,10 @@ it is marked open.
      - Hold the trunk and H-tree nets to M5 to M7 under their rule, estimate
        from the global routes after global routing, and compare with the
        extraction.
-     - open. Estimated against extracted delay per stage in the next routed
-       run.
+     - open. Run 10 shows the estimate does not hold (64 to 125 ps later on
+       extracted wires), and the double-width rule on M5 gave the routing and
+       DRC markers of that run. Layer limits on the trunk and H-tree nets, and
+       the rule on M6 and M7 only, are still to be built.
    * - D3
      - On the bounding box the H-tree's upper right second-level point
        (214.8, 143.2) and most of its third-level points fall in the notch,

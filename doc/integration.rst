@@ -9,12 +9,12 @@ specified in the interface specification, and the reasons for the figures in
 the specification.
 
 The block is not signed off. Figures from the layout name the run that made
-them (see the run records). Run 8 is the latest routed layout, judged by a
+them (see the run records). Run 10 is the latest routed layout, judged by a
 whole sign-off run. Its timing, power and clock figures use extracted
 parasitics but rest on SRAM models with only a typical view, so they are
-estimates. Run 8 was built from the RTL before the two changes since freeze
-(``cfg_phase`` from its own toggle flop, and the power-up release of the
-divider).
+estimates. Run 10 was built from the RTL with the first two changes since
+freeze (``cfg_phase`` from its own toggle flop, and the power-up release of the
+divider), before the third (the header class registered at P1).
 
 
 Instances
@@ -62,13 +62,13 @@ a port.
 
 The top balances each clock to the mean arrival of that clock at the block's
 registers, because every port budget below counts from that mean. The
-following means come from ``make views`` on run 8's routed database with its
+following means come from ``make views`` on run 10's routed database with its
 extracted parasitics, one corner loaded at a time, and include the delay of the
 ``BUFx4_ASAP7_75t_L`` that the block's SDC puts in front of each clock pin. They
 are estimates, and the ``core_clk`` and ``mac_clk`` figures at SS are over the
 specification's limits.
 
-.. list-table:: Mean clock arrival at the block's registers (run 8, estimate)
+.. list-table:: Mean clock arrival at the block's registers (run 10, estimate)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -77,27 +77,29 @@ specification's limits.
      - TT
      - FF
    * - ``core_clk``
-     - 500 ps
-     - 388 ps
-     - 325 ps
+     - 401 ps
+     - 329 ps
+     - 288 ps
    * - ``mac_clk``
-     - 373 ps
-     - 290 ps
-     - 244 ps
-   * - ``cfg_clk``, from the ``core_clk`` pin
-     - 330 ps
-     - 243 ps
-     - 194 ps
+     - 419 ps
+     - 346 ps
+     - 304 ps
+   * - ``cfg_clk``, as the views' timing reports give it
+     - 316 ps
+     - 235 ps
+     - 189 ps
    * - ``scan_clk``, shift mode
-     - 450 ps
-     - 342 ps
-     - 281 ps
+     - 402 ps
+     - 326 ps
+     - 282 ps
 
-In run 8 the arrivals at SS without derates, over every register and SRAM
-clock pin, spread from 449.7 to 732.9 ps for ``core_clk``, whose latest sink is
-a descriptor bank's clock pin, from 344.3 to 455.6 ps for ``mac_clk`` and from
-335.7 to 351.4 ps for ``cfg_clk``. The skew limit is 80 ps in each domain, and
-the clock trees are being rebuilt to meet it. ``make views`` writes the means of the final layout at every corner
+In run 10 the arrivals at SS without derates, over every register and SRAM
+clock pin, spread from 367.9 to 481.1 ps for ``core_clk``, from 382.3 to 478.3
+ps for ``mac_clk`` and from 321.2 to 333.5 ps for ``cfg_clk``, measured from the
+``core_clk`` pin through the divider by the project's clock script. The
+``cfg_clk`` figure of the views' reports is lower than that script's, and the
+difference has not been traced. The skew limit is 80 ps in each domain, and the
+``core_clk`` and ``mac_clk`` trees miss it and the 350 ps insertion limit. ``make views`` writes the means of the final layout at every corner
 into its timing reports (section Hand-off views).
 
 
@@ -393,40 +395,44 @@ insertion. The top reads its hold against the block from the model of the
 fast corner, whose clock-to-output is the fast one because only that corner
 was loaded when it was written.
 
-``make views`` was run on run 8's routed database. Its worst slacks are those
-of the sign-off run: setup -75.9 ps at SS in ``func``, and hold -269.5 ps at
-SS, -215.2 ps at TT and -186.3 ps at FF on ``cfg_phase``.
+``make views`` was run on run 10's routed database. Its worst ``func`` slacks
+are those of the sign-off run: setup -76.3 ps at SS, and hold -42.8 ps at SS,
+-53.6 ps at TT and -83.7 ps at FF. In ``shift`` the hand-off SDC gives hold
+-151.2, -144.8 and -156.6 ps.
 
 
 Sign-off status
 ===============
 
-Nothing is signed off. Run 8's whole sign-off run ended SIGNOFF OPEN with 19
-checks passed. The open checks and their figures are below.
+Nothing is signed off. Run 10's whole sign-off run passed 19 checks. Gate-level
+simulation and LVS, open in run 8, now pass, and crossings passes with the
+reset entry named in the run's record. The open checks and their figures are
+below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - state (run 8)
-   * - function: bench, mutants, coverage, equivalence, crossings
-     - pass. Gate-level simulation fails from the all-ones start, which the
-       second RTL change since freeze removes at RTL; no netlist of it yet.
+     - state (run 10)
+   * - function: bench, mutants, coverage, equivalence, crossings, gate-level
+       simulation
+     - pass. The RTL check fails through a state recoding in synthesis, which
+       the synthesis settings since remove; no layout of them yet.
    * - setup at SS, both modes
-     - -75.9 ps in ``func`` (310 endpoints), met in ``shift``
+     - -76.3 ps in ``func`` (166 endpoints), met in ``shift``
    * - hold at SS, TT and FF, both modes
-     - -269.5, -215.2 and -186.3 ps on ``cfg_phase``, 717 to 3,581 endpoints
-       short. The ECO did not repair.
-   * - clock insertion delay and skew
-     - over the limits (``core_clk`` up to 732.9 ps, skew 283.2 ps at SS)
+     - ``func`` -42.8, -53.6 and -83.7 ps; ``shift`` -179.2, -182.1 and -186.1
+       ps. Nothing was repaired after routing.
+   * - clock insertion delay, skew and slew
+     - over the limits (``core_clk`` up to 481.1 ps, skew 113.2 ps at SS;
+       clock slew 120.4 ps at TT)
    * - hold-buffer area, SLVT share
-     - 8.74% of cell area, 0.20% of cells
+     - 3.53% of cell area, 0.26% of cells
    * - routing, DRC, LVS, antennas
-     - routing and DRC fail at the notch's inside edges, on the ingress pins'
-       access, which the pin placement since run 8 removes in a routing
-       experiment. LVS has one short. The kit has no antenna rules.
+     - nothing at the notch. Routing and DRC markers lie on the double-width
+       M5 clock wires. LVS is clean. The kit has no antenna rules.
    * - static IR drop
-     - VDD 1.55%, VSS 1.51% against 2% (estimate)
+     - 1.55% on the worst rail against 2% (estimate)
    * - hand-off views
-     - ``make views`` built every view from run 8
+     - ``make views`` built every view from run 10
