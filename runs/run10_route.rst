@@ -179,6 +179,12 @@ every view from this layout; its reports agree with the sign-off slack at SS, TT
 .. image:: run10_layout.png
    :width: 480
 
+A second whole ``signoff run`` at commit 039a9be, on the same layout with the renewed
+pending list and crossing entry, read::
+
+    SIGNOFF OPEN alphorn_rsc (not signed off): 23 passed; open: rtl, routing, drc, slack,
+      clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What this run leaves open
 -------------------------
 
