@@ -36,7 +36,8 @@ all: report
 
 synth:
 	$(STAGE) synth $(BUILD)/1_synth.odb "$(call config_blocks,$(COMMON)|synthesis) $(DONT_USE)" \
-	  $(VERILOG_FILES) $(SDC) flow/scripts/synth.sh flow/scripts/cell_count.py -- \
+	  $(VERILOG_FILES) $(SDC) flow/scripts/synth.sh flow/scripts/synth_states.tcl \
+	  flow/scripts/cell_count.py -- \
 	  env ORFS_COMMAND='$(ORFS)' flow/scripts/synth.sh $(BUILD) $(RUN_RECORDS)
 
 floorplan: synth

@@ -39,6 +39,11 @@ export ADDER_MAP_FILE :=
 # keep every module so that cells are counted by unit
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# State registers keep the RTL's binary codes and names, because the one-hot codes that
+# Yosys chose for the egress beat and ingress state could not be paired with the RTL by
+# the sign-off comparison. The flow's first synth pass takes no SYNTH_ARGS, so -nofsm
+# would not reach it, and the attribute is set on the read design instead.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_states.tcl
 
 # floorplan
 # the specification's starting utilization over the L, its bounding box and its notch

@@ -52,4 +52,5 @@ database with one state RF moved into the notch (``tests/cases/macro_in_notch.tc
     FAIL macro u_pipeline/g_state_file\[0\].state_file/u_macro has no 10 um channel inside the L on its pin side
     check_floorplan: 4 failures
 
-The routing experiment that put the ingress pins on tracks is in ``pins_notch.rst``.
+The routing experiment that put the ingress pins on tracks is in ``pins_notch.rst``, and the
+cause of run 8's failing RTL comparison in ``rtl_check.rst``.

@@ -1,0 +1,2 @@
+# no state machine extraction
+setattr -set fsm_encoding {"none"} w:*

@@ -1,0 +1,97 @@
+RTL check: state machines recoded by synthesis
+==============================================
+
+The sign-off ``rtl`` check compares the final netlist with the RTL register by register.
+In run 8 it failed on one output, 48 macro inputs and 11,352 of 21,368 register next
+states, and noted 47 registers of the RTL and 112 of the netlist without a partner::
+
+    fail outputs: 1 of 653 outputs differ from the RTL: s_axis_tready
+    note: 47 registers of the RTL have no partner: u_ingress.dropped_count[31], eg_desc_entry[1], ...
+    note: 112 registers of the final netlist have no partner: u_egress.beat[2], u_egress.beat[3], ...
+
+Cause
+-----
+
+With ``SYNTH_HIERARCHICAL`` set, the flow runs ``synth -run :fine`` once before it decides
+which modules to keep, and that pass includes Yosys's state machine extraction. It found
+two state registers and encoded both one-hot::
+
+    Found FSM state register rsc_egress$alphorn_rsc.u_egress.beat.
+    Found FSM state register rsc_ingress$alphorn_rsc.u_ingress.state.
+    Recoding FSM `$fsm$\beat$3700' from module `\rsc_egress$alphorn_rsc.u_egress' using `auto' encoding:
+      mapping auto encoding to `one-hot` for this FSM.
+
+The egress ``beat`` became four flops (``beat[0]`` to ``beat[3]``) and the ingress ``state``
+three, of which ``state[0]`` and ``state[2]`` remained. The check paired the netlist's
+``beat[0]`` with the RTL's by name and found it different, and could pair no other bit.
+``s_axis_tready`` is decoded from the ingress state, so it differed. Every register whose
+next state depends on either state register through the dropped count, the header FIFO,
+the pipeline, the emit buffer and the rewriter, and the RF and template address pins,
+rested on registers without a partner and was counted as differing. The other registers
+without a partner (``eg_desc_entry``, ``packet_count``, ``emit_req`` and ``entry_state``
+bits) were paired once the state registers matched.
+
+Note that ``-nofsm`` in ``SYNTH_ARGS`` would not have helped, because the first synthesis
+pass of the hierarchical flow takes no ``SYNTH_ARGS``.
+
+Fix
+---
+
+``SYNTH_CANONICALIZE_TCL`` now runs ``flow/scripts/synth_states.tcl``, which sets
+``fsm_encoding`` to ``none`` on every wire of the design as read, so state machine
+extraction marks nothing. Both registers keep the RTL's two-bit codes and names
+(``beat[1:0]``, ``state[1:0]``). A synthesis-only run of the fixed flow gave 76,848 cells and
+21,430 flops, against 76,746 and 21,432 in run 9. The egress unit grew by 130 cells (30.0
+um2), the ingress unit shrank by 12. At synthesis, without wires and with ideal clocks at
+SS, the worst ``core_clk`` slack into the egress unit moved from +298.8 to +297.8 ps and the
+worst of the design from +25.0 to +25.1 ps. These figures rest on typical-only SRAM models,
+so they are estimates.
+
+Results
+-------
+
+Every row is ``signoff run --only rtl`` with ``-j 1`` or ``-j 2``, against the RTL of commit
+ccad466, with a configuration that differs from ``signoff/alphorn_rsc.toml`` only in its
+files.
+
+=============================== ============= ======= ================ ====== ============ ============ ========
+netlist                         database      outputs registers differ macros RTL unpaired net unpaired  time (s)
+=============================== ============= ======= ================ ====== ============ ============ ========
+run 9 synthesis                 global route  1       11,353 of 21,367 48     47           112          323
+run 9 synthesis                 synthesis     1       11,352 of 21,369 48     47           12           317
+fixed synthesis                 synthesis     0       24 of 21,519     0      4            0            272
+=============================== ============= ======= ================ ====== ============ ============ ========
+
+After the fix the check reads::
+
+    OPEN  rtl          5 of 6 items passed, 263 s
+            fail registers: 24 of 21519 registers' next states differ from the RTL: u_emit_buffer.entry_layout[118], ...
+            note: 4 registers of the RTL have no partner: u_pipeline.p1_layout[22], emit_req[801], emit_req[797], emit_req[804]
+
+What remains
+------------
+
+The four registers are unreset flops of ``p1_layout``: bit 1 of ``l3_offset``, bits 1 and 5
+of ``l4_offset`` and bit 1 of ``hdr_len``. They are 1 for every layout that the parser
+produces (offsets 14 or 18, 34 to 58, header lengths 54 to 90). Yosys's ``opt_dff`` in the
+last synthesis pass takes their undefined power-up value to be that constant and removes
+them::
+
+    Setting constant 1-bit at position 1 on $driver$p1_layout.hdr_len ($dff) from module rsc_pipeline$alphorn_rsc.u_pipeline.
+
+The 24 differing registers are the copies of these four bits in the six emit entries
+(``entry_layout`` bits 22, 29, 33 and 36 of each). The difference exists only from a
+start state in which the flops hold 0 before their first load. It is left open.
+
+In a trial with a configuration outside the repository, the four registers were listed
+under ``[[retimed]]``. The check then proved all else and left 160 of 66,359 compare
+points to the random runs, which found no difference in 64 runs of 20,000 cycles (624 s).
+That entry is not committed, because the registers are removed rather than moved and the
+entry would replace a proof by simulation.
+
+Not run
+-------
+
+The fixed synthesis was not placed or routed, so no layout database of it was checked,
+and ``equiv``, ``gatesim`` and the timing checks were not run on it. Run 8's layout was not
+checked again.
