@@ -1145,7 +1145,7 @@ scan flops, and 10,674 um² of macros. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit and in the run
 records.
 
-Two changes have been made since the freeze. In run 7 the hold report at FF
+Three changes have been made since the freeze. In run 7 the hold report at FF
 showed ``cfg_phase`` at -282.7 ps, on the path from the divider flop, whose
 clock is ahead of the core tree, through the divider's output inverter. The
 flow keeps that net as built, so hold repair cannot reach the path.
@@ -1169,6 +1169,18 @@ Power-up). A held divider now runs one more ``cfg_clk`` edge while the
 AXI4-Lite channel enable is still set. The change adds one term to the
 divider's reset and one output of ``rsc_regs``, and leaves the ports, the
 release order, ``cfg_phase`` and the outline as they were.
+
+The sign-off RTL comparison of a synthesis-only netlist failed on 24 register
+next states. They were the emit entry copies of four bits of the layout code
+registered at P1 (bit 1 of the L3 offset, bits 1 and 5 of the L4 offset and
+bit 1 of the header length), which are 1 for every header class. That register
+has no reset, so synthesis took its power-up value to be the constant and
+removed the four flops, while the comparison leaves the RTL's power-up value
+free. P1 now registers only the three class flags (VLAN, IPv6, timestamp), and
+the layout code is built from them where the emit request is assembled, in the
+same way as at P0. The change removes 45 flops from the RTL and 16 from the
+netlist, and leaves the ports, the layout code written to the template and the
+outline as they were.
 
 .. list-table::
    :header-rows: 1

@@ -262,21 +262,27 @@ module rsc_pipeline
   assign csum_ok = head.tuser[TU_CSUM_OK];
   assign descriptor = {head.tuser[TU_ADDR_LSB +: 48], payload_len};
 
-  // layout code
+  // layout code of a class {vlan, ipv6, has_ts}
+  function automatic layout_t layout_code(input logic [2:0] layout_class);
+    layout_t code;
+    code.spare = '0;
+    code.vlan = layout_class[2];
+    code.ipv6 = layout_class[1];
+    code.has_ts = layout_class[0];
+    code.l3_offset = code.vlan ? 7'd18 : 7'd14;
+    code.ip_hdr_len = code.ipv6 ? 7'd40 : 7'd20;
+    code.tcp_hdr_len = code.has_ts ? 7'd32 : 7'd20;
+    code.l4_offset = code.l3_offset + code.ip_hdr_len;
+    code.hdr_len = code.l4_offset + code.tcp_hdr_len;
+    code.ts_offset = code.has_ts ? code.l4_offset + 7'd24 : 7'd0;
+    return code;
+  endfunction
+
+  logic [2:0] layout_class;
   layout_t layout;
 
-  always_comb begin
-    layout.spare = '0;
-    layout.vlan = has_vlan;
-    layout.ipv6 = is_ipv6;
-    layout.has_ts = has_timestamp;
-    layout.l3_offset = has_vlan ? 7'd18 : 7'd14;
-    layout.ip_hdr_len = is_ipv6 ? 7'd40 : 7'd20;
-    layout.tcp_hdr_len = has_timestamp ? 7'd32 : 7'd20;
-    layout.l4_offset = layout.l3_offset + layout.ip_hdr_len;
-    layout.hdr_len = layout.l4_offset + layout.tcp_hdr_len;
-    layout.ts_offset = has_timestamp ? layout.l4_offset + 7'd24 : 7'd0;
-  end
+  assign layout_class = {has_vlan, is_ipv6, has_timestamp};
+  assign layout = layout_code(layout_class);
 
   // the sender's header length must equal the parsed one, else the template and the rewrite disagree
   logic coalescable;
@@ -455,7 +461,7 @@ module rsc_pipeline
   logic p1_closes_alone;
   logic [4:0] p1_count_limit;
   logic [6:0] p1_fifo_hdr_len;
-  layout_t p1_layout;
+  logic [2:0] p1_layout_class;
   descriptor_t p1_desc;
   logic [HDR_W-1:0] p1_header;
 
@@ -517,7 +523,7 @@ module rsc_pipeline
     p1_closes_alone <= closes_alone;
     p1_count_limit <= count_limit;
     p1_fifo_hdr_len <= head.hdr_len;
-    p1_layout <= layout;
+    p1_layout_class <= layout_class;
     p1_desc <= descriptor;
     p1_header <= header;
   end
@@ -717,7 +723,7 @@ module rsc_pipeline
     emit_req.state = snapshot_p2;
     emit_req.own_desc_valid = own_desc_p2;
     emit_req.own_desc = p1_desc;
-    emit_req.layout = p1_layout;
+    emit_req.layout = layout_code(p1_layout_class);
     if (kind_p2 == EMIT_PASS) emit_req.layout.hdr_len = p1_fifo_hdr_len;
     emit_req.header = p1_header;
   end

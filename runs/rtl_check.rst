@@ -50,9 +50,9 @@ so they are estimates.
 Results
 -------
 
-Every row is ``signoff run --only rtl`` with ``-j 1`` or ``-j 2``, against the RTL of commit
-ccad466, with a configuration that differs from ``signoff/alphorn_rsc.toml`` only in its
-files.
+Every row is ``signoff run --only rtl`` with ``-j 1`` or ``-j 2``, with a configuration that
+differs from ``signoff/alphorn_rsc.toml`` only in its files. The first three rows compare
+with the RTL of commit ccad466, the last two with the RTL after the layout change below.
 
 =============================== ============= ======= ================ ====== ============ ============ ========
 netlist                         database      outputs registers differ macros RTL unpaired net unpaired  time (s)
@@ -60,38 +60,78 @@ netlist                         database      outputs registers differ macros RT
 run 9 synthesis                 global route  1       11,353 of 21,367 48     47           112          323
 run 9 synthesis                 synthesis     1       11,352 of 21,369 48     47           12           317
 fixed synthesis                 synthesis     0       24 of 21,519     0      4            0            272
+layout change                   synthesis     1       6,832 of 21,335  77     30           5            246
+layout change, two flops named  synthesis     0       0 of 21,472      0      0            0            537
 =============================== ============= ======= ================ ====== ============ ============ ========
 
-After the fix the check reads::
+After the state encoding fix the check reads::
 
     OPEN  rtl          5 of 6 items passed, 263 s
             fail registers: 24 of 21519 registers' next states differ from the RTL: u_emit_buffer.entry_layout[118], ...
             note: 4 registers of the RTL have no partner: u_pipeline.p1_layout[22], emit_req[801], emit_req[797], emit_req[804]
 
-What remains
-------------
+Constant layout bits
+--------------------
 
 The four registers are unreset flops of ``p1_layout``: bit 1 of ``l3_offset``, bits 1 and 5
-of ``l4_offset`` and bit 1 of ``hdr_len``. They are 1 for every layout that the parser
-produces (offsets 14 or 18, 34 to 58, header lengths 54 to 90). Yosys's ``opt_dff`` in the
-last synthesis pass takes their undefined power-up value to be that constant and removes
-them::
+of ``l4_offset`` and bit 1 of ``hdr_len``. The layout code is a function of the VLAN, IPv6
+and timestamp flags alone, and these bits are 1 for all eight classes (offsets 14 or 18, 34
+to 58, header lengths 54 to 90). Yosys's ``opt_dff`` in the last synthesis pass takes their
+undefined power-up value to be that constant and removes them::
 
     Setting constant 1-bit at position 1 on $driver$p1_layout.hdr_len ($dff) from module rsc_pipeline$alphorn_rsc.u_pipeline.
 
 The 24 differing registers are the copies of these four bits in the six emit entries
 (``entry_layout`` bits 22, 29, 33 and 36 of each). The difference exists only from a
-start state in which the flops hold 0 before their first load. It is left open.
+start state in which the flops hold 0 before their first load.
 
-In a trial with a configuration outside the repository, the four registers were listed
-under ``[[retimed]]``. The check then proved all else and left 160 of 66,359 compare
-points to the random runs, which found no difference in 64 runs of 20,000 cycles (624 s).
-That entry is not committed, because the registers are removed rather than moved and the
-entry would replace a proof by simulation.
+P1 now registers the three flags (``p1_layout_class``), and the pipeline builds the layout
+code from them with the same function that P0 uses for its header length compare. The
+constant bits are then constants in the RTL as well. Synthesis of the changed RTL gave
+76,946 cells and 21,414 flops, against 76,848 and 21,430. The pipeline module itself lost
+16 flops and 9 cells, and other modules moved by up to 78 cells with unchanged RTL,
+because Yosys visits their cells in another order. At synthesis, with ideal clocks at SS,
+the worst path into the emit entries' layout flops has +682.1 ps of slack (+734.0 ps
+before), through five cells after ``p1_layout_class``. The worst ``core_clk`` slack of the
+design is +31.2 ps (+25.1 ps before). These figures rest on typical-only SRAM models, so
+they are estimates.
+
+Testbench, mutants, coverage and the four-state reset check pass on the changed RTL.
+
+Flop names lost in synthesis
+----------------------------
+
+On the netlist of the changed RTL the check no longer fails on any layout register, but it
+fails on the emit buffer's ``head`` pointer, and from there on most of the design::
+
+    OPEN  rtl          3 of 6 items passed, 236 s
+            fail outputs: 1 of 653 outputs differ from the RTL: s_axis_tready
+            fail registers: 6832 of 21335 registers' next states differ from the RTL: u_egress.m_axis_tdata[192], ...
+            fail macros: 77 of 1455 macro inputs differ from the RTL: u_pipeline.g_state_file[2].state_file.u_macro/raddr_in[0], ...
+            note: 5 registers of the final netlist have no partner: u_emit_buffer._39089_, u_emit_buffer._39090_, u_emit_buffer.head[0], u_ingress.state[0], u_ingress.state[1]
+
+The flow's synthesis script names every flop after its output wire (``renames -wire``) and
+then runs ``opt -purge``. In that pass ``opt_dff`` found a new enable for ``head[1]`` and
+``head[2]`` in the logic that ABC had produced, and rebuilt both flops as new cells without
+the names. A dump of the emit buffer before and after the pass shows it::
+
+    cell $_SDFFE_PP0P_ \head[1]$_SDFFE_PP0P_
+      connect \E \release_head
+    cell $_SDFFE_PP0P_ $auto$ff.cc:337:slice$683591
+      connect \E $abc$632726$new_n14066
+
+The emit buffer's RTL did not change. The old netlist has no flop without a name and the new
+one has these two. With the two cells renamed to ``head[1]`` and ``head[2]`` in a copy of the
+netlist and database, the check proves every output, macro input, clock and reset, and
+21,350 of 21,472 register next states. The other 122 (96 ``entry_layout`` bits of the
+varying fields, 16 ``s1_layout`` bits and 10 ``p1_tag`` bits) rest on 64 random runs of
+20,000 cycles, which found no difference. The renamed copy only shows where the failure
+comes from. The flow still has to keep flop names through ``opt -purge``, and until it does
+the check can fail in this way after any change of the RTL.
 
 Not run
 -------
 
-The fixed synthesis was not placed or routed, so no layout database of it was checked,
-and ``equiv``, ``gatesim`` and the timing checks were not run on it. Run 8's layout was not
+Neither synthesis was placed or routed, so no layout database of them was checked, and
+``equiv``, ``gatesim`` and the timing checks were not run on them. Run 8's layout was not
 checked again.
