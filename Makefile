@@ -36,7 +36,7 @@ all: report
 
 synth:
 	$(STAGE) synth $(BUILD)/1_synth.odb "$(call config_blocks,$(COMMON)|synthesis) $(DONT_USE)" \
-	  $(VERILOG_FILES) $(SDC) flow/scripts/synth.sh flow/scripts/synth_states.tcl \
+	  $(VERILOG_FILES) $(SDC) flow/scripts/synth.sh flow/scripts/synth_states.tcl flow/scripts/synth_named.tcl \
 	  flow/scripts/cell_count.py -- \
 	  env ORFS_COMMAND='$(ORFS)' flow/scripts/synth.sh $(BUILD) $(RUN_RECORDS)
 
@@ -92,7 +92,8 @@ cts: stitch
 
 grt: cts
 	$(STAGE) grt $(BUILD)/10_grt.odb "$(call config_blocks,$(COMMON)|clock tree|hold|routing)" \
-	  $(BUILD)/9_cts.odb $(SDC) flow/flow.sdc flow/global_route.tcl flow/scripts/open.tcl -- \
+	  $(BUILD)/9_cts.odb $(SDC) flow/flow.sdc flow/global_route.tcl flow/scripts/open.tcl \
+	  flow/scripts/mend_hold.tcl -- \
 	  $(call run_tcl,$(BUILD)/9_cts.odb,$(BUILD)/10_grt.odb,flow/global_route.tcl)
 
 route: grt

@@ -44,6 +44,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # the sign-off comparison. The flow's first synth pass takes no SYNTH_ARGS, so -nofsm
 # would not reach it, and the attribute is set on the read design instead.
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_states.tcl
+# the flow's synthesis script, with flop names given again after its "opt -purge"
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth_named.tcl
 
 # floorplan
 # the specification's starting utilization over the L, its bounding box and its notch

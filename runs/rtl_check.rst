@@ -62,6 +62,7 @@ run 9 synthesis                 synthesis     1       11,352 of 21,369 48     47
 fixed synthesis                 synthesis     0       24 of 21,519     0      4            0            272
 layout change                   synthesis     1       6,832 of 21,335  77     30           5            246
 layout change, two flops named  synthesis     0       0 of 21,472      0      0            0            537
+flop names kept by the flow     synthesis     0       0                0      0            0            549
 =============================== ============= ======= ================ ====== ============ ============ ========
 
 After the state encoding fix the check reads::
@@ -126,8 +127,21 @@ netlist and database, the check proves every output, macro input, clock and rese
 21,350 of 21,472 register next states. The other 122 (96 ``entry_layout`` bits of the
 varying fields, 16 ``s1_layout`` bits and 10 ``p1_tag`` bits) rest on 64 random runs of
 20,000 cycles, which found no difference. The renamed copy only shows where the failure
-comes from. The flow still has to keep flop names through ``opt -purge``, and until it does
-the check can fail in this way after any change of the RTL.
+comes from.
+
+The flow's synthesis script is now wrapped (``flow/scripts/synth_named.tcl``) so that cells
+are named after their wires again right after ``opt -purge``. Yosys's ``rename -wire`` only
+renames cells with automatic names, so flops that kept their names are untouched. The
+synthesis netlist then has no flop with an automatic name, and ``head[1]`` and ``head[2]``
+come out as ``head[1]$_SDFFE_PP0P_`` and ``head[2]$_SDFFE_PP0P_``. The check on that netlist
+(last row) passed every item but the stale pending row::
+
+    FAIL  rtl          7 of 8 items passed, 549 s
+            fail pending/*: nothing fails under the pending row alphorn_rsc:rtl: remove the row
+            note: compared only with scan_en = 0, scan_mode = 0
+            note: not a full proof: 121 of 66258 compare points rest on 20000 random cycles (u_pipeline.p1_tag[0], ...)
+
+The pending row is removed. The synthesis had 77,129 cells and 21,414 flops.
 
 Not run
 -------
