@@ -29,7 +29,7 @@ COMMON = design files|macros|corners
 run_tcl = env STAGE_IN=$(1) STAGE_OUT=$(2) SDC=$(SDC) BUILD=$(BUILD) \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
 
-.PHONY: all synth floorplan macros pins pdn scan place stitch report check cts grt route eco_spef eco final gds views ci signoff \
+.PHONY: all synth floorplan macros pins pdn scan place stitch report check cts grt grt_repair route eco_spef eco final gds views ci signoff \
   model xcheck clean_flow
 
 all: report
@@ -96,10 +96,15 @@ grt: cts
 	  flow/scripts/mend_hold.tcl -- \
 	  $(call run_tcl,$(BUILD)/9_cts.odb,$(BUILD)/10_grt.odb,flow/global_route.tcl)
 
-route: grt
+grt_repair: grt
+	$(STAGE) grt_repair $(BUILD)/10_grt_repair.odb "$(call config_blocks,$(COMMON)|clock tree|hold|routing)" \
+	  $(BUILD)/10_grt.odb $(SDC) flow/flow.sdc flow/global_route_repair.tcl flow/scripts/open.tcl -- \
+	  $(call run_tcl,$(BUILD)/10_grt.odb,$(BUILD)/10_grt_repair.odb,flow/global_route_repair.tcl)
+
+route: grt_repair
 	$(STAGE) route $(BUILD)/11_route.odb "$(call config_blocks,$(COMMON)|routing|detailed routing)" \
-	  $(BUILD)/10_grt.odb flow/detail_route.tcl flow/scripts/open.tcl -- \
-	  $(call run_tcl,$(BUILD)/10_grt.odb,$(BUILD)/11_route.odb,flow/detail_route.tcl)
+	  $(BUILD)/10_grt_repair.odb flow/detail_route.tcl flow/scripts/open.tcl -- \
+	  $(call run_tcl,$(BUILD)/10_grt_repair.odb,$(BUILD)/11_route.odb,flow/detail_route.tcl)
 
 eco_spef: route
 	$(STAGE) eco_spef $(BUILD)/11_route.spef "$(call config_blocks,$(COMMON)|routing)" \

@@ -14,7 +14,11 @@ builds that followed changed the structure again (no port buffer on the
 ``core_clk`` and ``mac_clk`` pins, one unrepeated trunk, a three-level H-tree,
 and gates cloned per group of up to 16 registers driving them directly), and
 that change was given with the requirements and the plan to one reviewer, who
-found D1 to D6. Each finding below has been fixed in the specification unless
+found D1 to D6. Run 11 changed it once more (the trunk, H-tree and tap nets held
+to M6 and M7 with the wide rule on those layers only, register groups also split
+by span, and delay cells on the ``cfg_clk`` mux's scan input for shift mode), and
+that change was given with the requirements and the plan to one reviewer, who
+found E1 to E3. Each finding below has been fixed in the specification unless
 it is marked open.
 
 .. list-table::
@@ -497,3 +501,35 @@ it is marked open.
        nets, and the diagnosis corrected in the record.
      - open. Routed setup at the ICG enable pins with OCV, and the fan-out
        report.
+   * - E1
+     - In shift mode only the ``cfg_clk`` branch is balanced. If the
+       ``mac_clk`` tree below its mux were shorter than the ``core_clk`` tree,
+       the ``mac_clk`` registers would lead in shift and capture, and paths
+       that are asynchronous in func (the write pointer into the first
+       synchronizer stage, the FIFO entries into the P0 header register) would
+       be short of hold at FF.
+     - serious
+     - Put delay cells on the ``mac_clk`` mux's scan input too, sized in the
+       same way, and state how skew and insertion are read in shift.
+     - open. In run 10 ``mac_clk`` registers came 17 ps after the ``core_clk``
+       registers in func at SS (mean 418.5 against 401.1 ps), both trees hang
+       below their muxes from one ``scan_clk`` net, and none of the worst shift
+       hold paths crossed from ``mac_clk``. The shift offset per branch is to
+       be read on run 11.
+   * - E2
+     - The 669 clock slew misses were counted at TT, while the requirements
+       ask for slew to be read at every corner, and the span bounds only the
+       registers, not the wire from the tap to the clone.
+     - minor
+     - Bound the span with the driver included, count the tap to clone wire in
+       the matched latency, and report the slew count at SS as well.
+     - open. Each clone and first stage stands at its group's centre, so the
+       span bounds its whole leaf net. The tap to clone wire is in the arrival
+       that the padding matches. Sign-off reads clock slew against 60 ps at TT.
+   * - E3
+     - The scan input's delay cells are sized at SS on the estimate, but the
+       path that they stand for contains long wide wire, which scales
+       differently from cells between SS and FF.
+     - minor
+     - Check the shift offset at FF on extracted wires.
+     - open. To be read on run 11 at SS, TT and FF.

@@ -1243,8 +1243,15 @@ flop's own input. ``cfg_phase`` is taken from ``phase_toggle`` on an ordinary
 ``core_clk`` leaf instead. Both toggle flops leave reset on the same edge and
 then stay in step. Each mux drives a BUFx24 beside it, and from there a trunk
 runs to the root of its tree at the centroid of its sinks (``core_clk`` near
-the centre of the lower band, ``mac_clk`` at the inside corner). Clock nets
-route on M4 to M7, and the tree builder estimates them with the RC of M5.
+the centre of the lower band, ``mac_clk`` at the inside corner). The trunk,
+H-tree and tap nets route on M6 and M7 at twice the width and spacing, and the
+leaf nets route as signals on M2 to M7. The tree builder estimates the leaf
+nets with the RC of M5 and the trunk nets at the rule's width on M6 and M7.
+
+In shift mode ``scan_clk`` reaches the three muxes' scan inputs from one net,
+and nothing stands for the divider's path. Delay cells on the ``cfg_clk``
+mux's scan input make up for it, so that the ``cfg_clk`` registers trail the
+``core_clk`` registers in shift as they do in func.
 
 Nearly every register is behind a clock gate, so each gate is an ICGx4, which
 drives the wire to the root of its gated tree. SRAM clock pins are taken off

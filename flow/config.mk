@@ -134,11 +134,14 @@ export CTS_CORES = 3
 # are 151 and 181 um, so the driver beside the mux drives each in one piece
 export CLOCK_DISTRIBUTION = u_core_clk_mux centroid u_mac_clk_mux corner
 export CLOCK_TRUNK_SPACING = 200
-export CLOCK_NDR_LAYERS = M5 M6 M7
+# Run 10's double-width M5 broke M5.W.3 (a width of an even multiple of the minimum) and
+# M5.AUX.3 (no bends) 43 times and left 48 Rect Only markers, so the rule covers the plan's
+# trunk layers M6 and M7 only, and the global router keeps the nets under it there
+# (CLOCK_TRUNK_LAYERS).
+export CLOCK_NDR_LAYERS = M6 M7
 # The estimate charges every clock wire at CTS_RC_LAYER. Trunk and distribution nets are
-# estimated at the rule's width on M6 for horizontal and M5 for vertical runs, the lower
-# of the plan's layers in each direction.
-export CLOCK_TRUNK_RC_LAYERS = M6 M5
+# estimated at the rule's width on M6 for horizontal and M7 for vertical runs.
+export CLOCK_TRUNK_RC_LAYERS = M6 M7
 # distribution to one tap per region of a grid over the die's bounding box
 export CLOCK_REGION_COLUMNS = 8
 export CLOCK_REGION_ROWS = 4
@@ -154,6 +157,11 @@ export CLOCK_TAP_MIN = 32
 # registers behind one clone of a gate or one first stage, which drives them directly;
 # the tree builder is not used
 export CLOCK_GROUP_SINKS = 16
+# A group is split further while its registers span more than this in width and height
+# together. In run 10's tree, 301 of 1,608 groups spanned more than 30 um (the widest 175 um,
+# a gate's few registers far apart), and 669 register clock pins had more than the 60 ps
+# of clock slew at TT, at first stages and clones with long leaf wires.
+export CLOCK_GROUP_SPAN = 30
 # first stage of ungated groups, and delay cells padding every group to a high
 # percentile of the gated ones
 export CLOCK_FIRST_STAGE = BUFx8_ASAP7_75t_L
@@ -177,8 +185,23 @@ export HOLD_MARGIN = 5
 # the specification's budget is 10% of standard-cell area; repair stops at twice that so
 # that an overrun is measured rather than hidden
 export HOLD_BUFFER_PERCENT = 20
+# rounds of delay cells at global routing, before detailed routing
+export GRT_HOLD_ROUNDS = 3
+# an endpoint gets a delay cell only with this much setup slack, in ps; a delay cell takes
+# about 64 ps at the slow corner
+export HOLD_SETUP_ROOM = 80
 
 # routing
+# the layers of the clock nets above the leaves (trunks, H-tree, taps, group entries) in
+# global routing; on M6 and M7 alone the 5,033 such nets still overflowed after 43 extra
+# iterations, so vertical runs may take M5 as well
+export CLOCK_TRUNK_LAYERS = M5-M7
+# Repair at global routing aims this far beyond the limits. In run 10 the emit buffer's
+# read select tree lost 56.7 ps of setup from global routing (-19.6 ps after repair) to
+# the extracted route (-76.3 ps), and its slews reached 366 ps against 320, so setup is
+# repaired with a margin of 60 ps there and slew and capacitance with one of 30%.
+export GRT_SETUP_MARGIN = 60
+export GRT_SLEW_MARGIN = 30
 # global and detailed routing, the ECO and the final views take twelve threads
 export ROUTE_CORES = 12
 export DETAILED_ROUTE_ITERATIONS = 64
@@ -198,12 +221,12 @@ export DETAILED_ROUTE_ITERATIONS = 20
 # without an access point). Run 10 therefore goes on without repair.
 export ECO_REPAIR = 0
 export ECO_HOLD_ROUNDS = 4
-# a delay cell takes about 64 ps at the slow corner
-export ECO_HOLD_SETUP_ROOM = 80
 export ECO_SETUP_ITERATIONS = 50
 # the ECO's router reworks only the new wires and the spots that the main route left, whose
 # count stayed flat from the seventh pass on, so it stops after eight passes
 export ECO_ROUTE_ITERATIONS = 8
+# routes of the ECO, each after the nets of pins without an access point lose their wires
+export ECO_ROUTE_ATTEMPTS = 3
 
 # views
 # one corner a session, because a view written with several loaded takes the slow corner's

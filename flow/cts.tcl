@@ -210,14 +210,14 @@ foreach {mux distribution_point} $::env(CLOCK_DISTRIBUTION) {
     set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
       expr {[$iterm isInputSignal] ? $iterm : [continue]}
     }]
-    set groups [split_sinks $loads $::env(CLOCK_GROUP_SINKS)]
+    set groups [split_sinks $loads $::env(CLOCK_GROUP_SINKS) $::env(CLOCK_GROUP_SPAN)]
     dict set gate_groups $gate $groups
     for {set index 0} {$index < [llength $groups]} {incr index} {
       set centre [sinks_centre [lindex $groups $index]]
       lappend entries($tap_of([region_of $grid {*}$centre])) [list [list $gate $index] {*}$centre]
     }
   }
-  set ungated_groups [split_sinks $registers $::env(CLOCK_GROUP_SINKS)]
+  set ungated_groups [split_sinks $registers $::env(CLOCK_GROUP_SINKS) $::env(CLOCK_GROUP_SPAN)]
   for {set index 0} {$index < [llength $ungated_groups]} {incr index} {
     set centre [sinks_centre [lindex $ungated_groups $index]]
     lappend entries($tap_of([region_of $grid {*}$centre])) [list [list ungated $index] {*}$centre]
@@ -343,12 +343,12 @@ foreach gate $cfg_gates {
   set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     expr {[$iterm isInputSignal] ? $iterm : [continue]}
   }]
-  set groups [split_sinks $loads $::env(CLOCK_GROUP_SINKS)]
+  set groups [split_sinks $loads $::env(CLOCK_GROUP_SINKS) $::env(CLOCK_GROUP_SPAN)]
   foreach entry [clone_gate $gate $groups [lrepeat [llength $groups] $cfg_root] clock_gate_[incr gate_count]] {
     lappend cfg_sinks {*}[lindex $entry 4]
   }
 }
-set groups [split_sinks $cfg_registers $::env(CLOCK_GROUP_SINKS)]
+set groups [split_sinks $cfg_registers $::env(CLOCK_GROUP_SINKS) $::env(CLOCK_GROUP_SPAN)]
 foreach entry [first_stages $groups [lrepeat [llength $groups] $cfg_root] clock_first_cfg_clk] {
   lappend cfg_sinks {*}[lindex $entry 4]
 }
@@ -491,6 +491,52 @@ for {set pass 1} {$pass <= $::env(CLOCK_PAD_PASSES)} {incr pass} {
   detailed_placement
   estimate_clock_parasitics $::env(CTS_RC_LAYER)
 }
+
+# cfg_clk in shift mode
+# In shift mode scan_clk reaches the three muxes' scan inputs from one net, and the cfg_clk
+# tree below its mux is shorter than the core_clk tree below its own by the trunk, the
+# H-tree and the taps. In func the divider's path makes up the difference; in shift
+# nothing did, and run 10's sign-off read the cfg_clk registers 270 ps ahead of the
+# core_clk registers at FF, with cfg_clk to core_clk paths up to 186 ps short of hold. The
+# cfg_clk mux's scan input gets delay cells until, in shift mode, the cfg_clk median
+# trails the core_clk median by CFG_CLOCK_LAG as in func. The difference is measured with
+# a clock on scan_clk that exists only in this loop.
+set core_mux_pin [get_pins u_core_clk_mux/u_mux/B1]
+set cfg_mux_pin [get_pins u_cfg_clk_mux/u_mux/B1]
+set cfg_median [percentile [lmap pin $cfg_sinks {pin_arrival $pin}] 0.5]
+set core_below [expr {$core_median - [pin_arrival u_core_clk_mux/u_mux/Y]}]
+set cfg_below [expr {$cfg_median - [pin_arrival u_cfg_clk_mux/u_mux/Y]}]
+create_clock -name flow_scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks flow_scan_probe]
+set cell_delay $::env(CLOCK_PAD_DELAY)
+set previous ""
+set scan_pads 0
+for {set pass 1} {$pass <= $::env(CLOCK_PAD_PASSES) + 1} {incr pass} {
+  set core_input [pin_arrival u_core_clk_mux/u_mux/B1]
+  set cfg_input [pin_arrival u_cfg_clk_mux/u_mux/B1]
+  set shift_lag [expr {$cfg_input + $cfg_below - $core_input - $core_below}]
+  if {$previous ne ""} {
+    set cell_delay [expr {max(($cfg_input - [lindex $previous 0]) / [lindex $previous 1], 5.0)}]
+  }
+  set count [expr {int(round(($::env(CFG_CLOCK_LAG) - $shift_lag) / $cell_delay))}]
+  puts [format "cfg_clk in shift: %.1f ps after core_clk (below the muxes %.1f and %.1f ps), %d delay cells" \
+    $shift_lag $cfg_below $core_below $count]
+  if {$count <= 0 || $pass > $::env(CLOCK_PAD_PASSES)} {
+    break
+  }
+  set previous [list $cfg_input $count]
+  lassign [location [$block findInst u_cfg_clk_mux/u_mux]] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set name clock_scan_pad_[incr scan_pads]
+    insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -net [get_full_name [get_nets -of_objects $cfg_mux_pin]] \
+      -load_pins $cfg_mux_pin -location [legal_point [expr {$x - 2}] $y] \
+      -buffer_name $name -net_name ${name}_out
+  }
+  detailed_placement
+  estimate_clock_parasitics $::env(CTS_RC_LAYER)
+}
+delete_clock [get_clocks flow_scan_probe]
+puts "cfg_clk in shift: $scan_pads delay cells on the mux's scan input"
 
 # divided clock
 # The divider's output runs from the flop through an inverter to the buffer that defines

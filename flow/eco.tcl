@@ -7,6 +7,7 @@ source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 allow_slvt
 source $::env(FASTROUTE_TCL)
+set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
 set reports $::env(BUILD)/reports
 
 # parasitics of the routed wires
@@ -140,8 +141,49 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/eco_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -or_seed 7 -verbose 1
+# The ECO route of run 10 stopped in its third pass with DRT-1231 on a flop's D pin whose
+# net it had not been given. Such a net loses its wires too, and the route runs again; the
+# pin's name is read from this session's log, since the error carries only its code.
+set log_file ""
+if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+}
+for {set attempt 1} 1 {incr attempt} {
+  if {![catch {
+    detailed_route -output_drc $reports/eco_drc.rpt \
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -or_seed 7 -verbose 1
+  } message]} {
+    break
+  }
+  set pins {}
+  if {[string match *DRT-1231* $message] && $attempt < $::env(ECO_ROUTE_ATTEMPTS) && [file readable $log_file]} {
+    set file [open $log_file]
+    foreach line [split [read $file] \n] {
+      if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $file
+  }
+  set nets {}
+  foreach pin [lsort -unique $pins] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "eco: detailed route failed ($message), attempt $attempt"
+  }
+  foreach net $nets {
+    puts "eco: DRT-1231 on [$net getName], its wires are taken off and the route runs again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 mend_antennas
 check_placement -verbose
 save_stage

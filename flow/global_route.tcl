@@ -6,6 +6,14 @@ source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 allow_slvt
 source $::env(FASTROUTE_TCL)
+# The global router takes one layer range for the clock nets above the leaves, the trunks,
+# H-tree and taps, and routes the leaf nets as signals. Given M4 to M7, run 10 put the
+# trunk and H-tree mostly on M4 and M5 (the core_clk trunk 116 um on M4 and 54 um on M5),
+# where the wide rule did not apply and M4 has 1.7 times the resistance of M6, and its
+# extracted core_clk tree came 64 to 125 ps later than the estimate, which takes those
+# nets at the rule's width on M6 and M7.
+set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
+source [file dirname [info script]]/scripts/mend_hold.tcl
 set reports $::env(BUILD)/reports
 
 # tie cells and the test enable root
@@ -37,16 +45,33 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair from routed wire lengths
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN) \
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
+repair_timing -setup -skip_pin_swap -setup_margin $::env(GRT_SETUP_MARGIN) \
   -max_iterations $::env(CTS_REPAIR_ITERATIONS)
+write_db [file rootname $::env(STAGE_OUT)]_setup.odb
 
-# Hold is not repaired here. With routed parasitics each inserted cell took seconds, and
-# 5,434 endpoints were short, so hold waits for the extracted wires of the ECO stage.
-
+# hold before detailed routing
+# Run 10 left hold to the ECO: 3,134 endpoints were 79 ps short here, and the ECO's 5,800
+# delay cells on the routed database moved neighbours and took the wires off 16,000 nets,
+# whose new route stopped with DRT-1231. repair_timing -hold took seconds a cell with the
+# incremental global route, and so did each inserted cell (about 0.6 s) while the
+# parasitics came from the global route. Each round reads hold and setup on the global
+# route, then puts one delay cell in front of every short endpoint's pin at once, under an
+# incremental route with placement parasitics (mend_hold, with the tree stage's margin),
+# and the route is brought up to date before the next round. Cells put in before the
+# incremental route started crashed the legalisation that followed (signal 11 in
+# addDirtyNet). The ECO mends only what extraction still shows.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_grt_repair.rpt
+for {set round 0} {$round < $::env(GRT_HOLD_ROUNDS)} {incr round} {
+  estimate_parasitics -global_routing
+  if {[mend_hold 1 $::env(HOLD_MARGIN) hold_grt_$round incremental] == 0} {
+    break
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_grt_hold.rpt
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -183,24 +183,27 @@ proc percentile {values fraction} {
 }
 
 # points {key x y} split in halves across their longer spread until no part holds more
-# than limit
-proc split_points {points limit} {
-  if {[llength $points] <= $limit} {
+# than limit, nor spans more than span um in width and height together
+proc split_points {points limit {span 1e9}} {
+  if {[llength $points] <= 1} {
     return [list $points]
   }
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $limit && $width + $height <= $span} {
+    return [list $points]
+  }
   set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
   set half [expr {[llength $points] / 2}]
-  return [concat [split_points [lrange $points 0 [expr {$half - 1}]] $limit] \
-    [split_points [lrange $points $half end] $limit]]
+  return [concat [split_points [lrange $points 0 [expr {$half - 1}]] $limit $span] \
+    [split_points [lrange $points $half end] $limit $span]]
 }
 
-proc split_sinks {iterms limit} {
+proc split_sinks {iterms limit {span 1e9}} {
   set points [lmap iterm $iterms {list $iterm {*}[location [$iterm getInst]]}]
-  return [lmap part [split_points $points $limit] {lmap point $part {lindex $point 0}}]
+  return [lmap part [split_points $points $limit $span] {lmap point $part {lindex $point 0}}]
 }
 
 proc sinks_centre {iterms} {
