@@ -439,10 +439,10 @@ it is marked open.
      - The specification states whether the limit is read with the late
        derate. The latest sink comes to 330 ps on routed parasitics, mainly by
        cutting the distribution (a buffer at each tap, or repeated branches).
-     - open. On run 10's routed database the own clock script reads
-       ``core_clk`` 367.9 to 481.1 ps at SS without derate, against 303.8 to
-       355.8 ps estimated at the tree stage. The per-stage split on extracted
-       wires is still to be read.
+     - open. Run 11's routed ``core_clk`` tree reads 323.1 to 469.7 ps at SS
+       without derate, against 295.3 to 336.5 ps estimated. On extracted wires
+       the median sink's distribution takes 237.5 ps (estimate 159.1), the trunk
+       61.8 and the gate 68.5.
    * - D2
      - The trunk and H-tree are estimated on double-width M6 and M5, but the
        router may take them to M2 to M4. A 1% detour on the unrepeated 151 um
@@ -454,10 +454,12 @@ it is marked open.
      - Hold the trunk and H-tree nets to M5 to M7 under their rule, estimate
        from the global routes after global routing, and compare with the
        extraction.
-     - open. Run 10 shows the estimate does not hold (64 to 125 ps later on
-       extracted wires), and the double-width rule on M5 gave the routing and
-       DRC markers of that run. Layer limits on the trunk and H-tree nets, and
-       the rule on M6 and M7 only, are still to be built.
+     - open. Run 11 holds the nets above the leaves to M5 to M7 in global
+       routing (M6 and M7 alone overflowed), with the rule on M6 and M7 only.
+       The trunk and H-tree moved from M4 (3,977 um) to M6 (3,521 um), but the
+       vertical runs lie on M5 at the minimum width while the estimate takes
+       them on M7 at the rule's width, and the rule's wrong-way jogs break the
+       M6 and M7 width tables (46 markers).
    * - D3
      - On the bounding box the H-tree's upper right second-level point
        (214.8, 143.2) and most of its third-level points fall in the notch,
@@ -487,10 +489,12 @@ it is marked open.
      - minor
      - The divider is named on the trunk driver's output, and the
        ``cfg_clk`` delay cells are set from the per-pair offset.
-     - open. Run 10's tree stage puts the ``cfg_clk`` median 14.8 ps after the
-       ``core_clk`` median at SS (placement estimate), with the divider on the
-       trunk driver's output. The offset on the routed database at SS, TT and
-       FF, and hold at FF both ways, are still to be read.
+     - open. Run 11's tree stage puts the ``cfg_clk`` median 28.7 ps after the
+       ``core_clk`` group median at SS (estimate). Routed, the ``cfg_clk``
+       registers are reached at 297.3 to 330.2 ps at SS against a ``core_clk``
+       median of 397.4 ps, so ``cfg_clk`` leads, because the ``core_clk`` tree
+       routes slower than estimated. No ``func`` hold miss at SS involves
+       ``cfg_clk``.
    * - D6
      - A clone leads its registers by only the 76.4 ps gate stage, so the
        -200.7 ps at the clone enables before repair comes mostly from the
@@ -511,11 +515,11 @@ it is marked open.
      - serious
      - Put delay cells on the ``mac_clk`` mux's scan input too, sized in the
        same way, and state how skew and insertion are read in shift.
-     - open. In run 10 ``mac_clk`` registers came 17 ps after the ``core_clk``
-       registers in func at SS (mean 418.5 against 401.1 ps), both trees hang
-       below their muxes from one ``scan_clk`` net, and none of the worst shift
-       hold paths crossed from ``mac_clk``. The shift offset per branch is to
-       be read on run 11.
+     - open, confirmed. In run 11 the ``mac_clk`` tree below its mux is the
+       shorter one, and in shift at FF a header FIFO entry is clocked at 246.4 ps
+       against 330.4 ps for the P0 header register. Shift hold misses by up to
+       46.0 ps on 1,215 endpoints, all header FIFO to P0. The delay cells on the
+       ``mac_clk`` mux's scan input are still to be built.
    * - E2
      - The 669 clock slew misses were counted at TT, while the requirements
        ask for slew to be read at every corner, and the span bounds only the
@@ -532,4 +536,6 @@ it is marked open.
        differently from cells between SS and FF.
      - minor
      - Check the shift offset at FF on extracted wires.
-     - open. To be read on run 11 at SS, TT and FF.
+     - open. In run 11's sign-off no ``cfg_clk`` to ``core_clk`` path misses hold
+       in shift at SS, TT or FF (run 10: up to 186.1 ps). The offset itself has
+       not been read per corner.

@@ -9,12 +9,12 @@ specified in the interface specification, and the reasons for the figures in
 the specification.
 
 The block is not signed off. Figures from the layout name the run that made
-them (see the run records). Run 10 is the latest routed layout, judged by a
+them (see the run records). Run 11 is the latest routed layout, judged by a
 whole sign-off run. Its timing, power and clock figures use extracted
 parasitics but rest on SRAM models with only a typical view, so they are
-estimates. Run 10 was built from the RTL with the first two changes since
-freeze (``cfg_phase`` from its own toggle flop, and the power-up release of the
-divider), before the third (the header class registered at P1).
+estimates. Run 11 was built from the RTL with its three changes since freeze
+(``cfg_phase`` from its own toggle flop, the power-up release of the divider,
+and the header class registered at P1).
 
 
 Instances
@@ -62,13 +62,13 @@ a port.
 
 The top balances each clock to the mean arrival of that clock at the block's
 registers, because every port budget below counts from that mean. The
-following means come from ``make views`` on run 10's routed database with its
+following means come from ``make views`` on run 11's routed database with its
 extracted parasitics, one corner loaded at a time, and include the delay of the
 ``BUFx4_ASAP7_75t_L`` that the block's SDC puts in front of each clock pin. They
 are estimates, and the ``core_clk`` and ``mac_clk`` figures at SS are over the
 specification's limits.
 
-.. list-table:: Mean clock arrival at the block's registers (run 10, estimate)
+.. list-table:: Mean clock arrival at the block's registers (run 11, estimate)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -77,29 +77,30 @@ specification's limits.
      - TT
      - FF
    * - ``core_clk``
-     - 401 ps
-     - 329 ps
-     - 288 ps
+     - 382 ps
+     - 312 ps
+     - 272 ps
    * - ``mac_clk``
-     - 419 ps
-     - 346 ps
-     - 304 ps
+     - 374 ps
+     - 307 ps
+     - 268 ps
    * - ``cfg_clk``, as the views' timing reports give it
-     - 316 ps
-     - 235 ps
-     - 189 ps
+     - 313 ps
+     - 232 ps
+     - 186 ps
    * - ``scan_clk``, shift mode
-     - 402 ps
-     - 326 ps
-     - 282 ps
+     - 382 ps
+     - 302 ps
+     - 256 ps
 
-In run 10 the arrivals at SS without derates, over every register and SRAM
-clock pin, spread from 367.9 to 481.1 ps for ``core_clk``, from 382.3 to 478.3
-ps for ``mac_clk`` and from 321.2 to 333.5 ps for ``cfg_clk``, measured from the
+In run 11 the arrivals at SS without derates, over every register and SRAM
+clock pin, spread from 323.1 to 469.7 ps for ``core_clk``, from 359.7 to 431.8
+ps for ``mac_clk`` and from 297.3 to 330.2 ps for ``cfg_clk``, measured from the
 ``core_clk`` pin through the divider by the project's clock script. The
 ``cfg_clk`` figure of the views' reports is lower than that script's, and the
-difference has not been traced. The skew limit is 80 ps in each domain, and the
-``core_clk`` and ``mac_clk`` trees miss it and the 350 ps insertion limit. ``make views`` writes the means of the final layout at every corner
+difference has not been traced. The skew limit is 80 ps in each domain. The
+``core_clk`` tree misses it and the 350 ps insertion limit, and the ``mac_clk`` tree
+misses the insertion limit. ``make views`` writes the means of the final layout at every corner
 into its timing reports (section Hand-off views).
 
 
@@ -395,44 +396,43 @@ insertion. The top reads its hold against the block from the model of the
 fast corner, whose clock-to-output is the fast one because only that corner
 was loaded when it was written.
 
-``make views`` was run on run 10's routed database. Its worst ``func`` slacks
-are those of the sign-off run: setup -76.3 ps at SS, and hold -42.8 ps at SS,
--53.6 ps at TT and -83.7 ps at FF. In ``shift`` the hand-off SDC gives hold
--151.2, -144.8 and -156.6 ps.
+``make views`` was run on run 11's routed database. Its worst ``func`` slacks
+are those of the sign-off run: setup -33.8 ps at SS, and hold +15.0 ps at SS,
+-6.3 ps at TT and -31.8 ps at FF. In ``shift`` the hand-off SDC gives hold
+-8.1, -28.8 and -40.3 ps.
 
 
 Sign-off status
 ===============
 
-Nothing is signed off. Run 10's whole sign-off run passed 19 checks. Gate-level
-simulation and LVS, open in run 8, now pass, and crossings passes with the
-reset entry named in the run's record. The open checks and their figures are
-below.
+Nothing is signed off. Run 11's whole sign-off run passed 23 checks, the RTL
+check among them. The open checks and their figures are below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - state (run 10)
-   * - function: bench, mutants, coverage, equivalence, crossings, gate-level
-       simulation
-     - pass. The RTL check fails through a state recoding in synthesis, which
-       the synthesis settings since remove; no layout of them yet.
+     - state (run 11)
+   * - function: bench, mutants, coverage, RTL check, equivalence, crossings,
+       gate-level simulation
+     - pass
    * - setup at SS, both modes
-     - -76.3 ps in ``func`` (166 endpoints), met in ``shift``
+     - -33.8 ps in ``func`` (31 endpoints), met in ``shift``
    * - hold at SS, TT and FF, both modes
-     - ``func`` -42.8, -53.6 and -83.7 ps; ``shift`` -179.2, -182.1 and -186.1
-       ps. Nothing was repaired after routing.
+     - ``func`` +15.0, -6.3 and -31.8 ps; ``shift`` -34.3, -39.9 and -46.0 ps
+       (``mac_clk`` registers ahead of ``core_clk`` in shift). Nothing was repaired
+       after routing.
    * - clock insertion delay, skew and slew
-     - over the limits (``core_clk`` up to 481.1 ps, skew 113.2 ps at SS;
-       clock slew 120.4 ps at TT)
+     - over the limits (``core_clk`` up to 469.7 ps, skew 146.6 ps at SS; clock
+       slew 127.7 ps at TT on 3 pins)
    * - hold-buffer area, SLVT share
-     - 3.53% of cell area, 0.26% of cells
+     - 7.11% of cell area, 0.89% of cells
    * - routing, DRC, LVS, antennas
-     - nothing at the notch. Routing and DRC markers lie on the double-width
-       M5 clock wires. LVS is clean. The kit has no antenna rules.
+     - one router marker on M2. DRC markers on M6 and M7 lie on the wrong-way
+       jogs of the double-width clock wires. LVS is clean. The kit has no
+       antenna rules.
    * - static IR drop
-     - 1.55% on the worst rail against 2% (estimate)
+     - 1.80% on the worst rail against 2% (estimate)
    * - hand-off views
-     - ``make views`` built every view from run 10
+     - ``make views`` built every view from run 11

@@ -101,7 +101,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
-  if {[regexp "(^|/)${prefix}(_mend_\\d+_)?\\d+\$" [$inst getName]]} {
+  if {[regexp "(^|/)${prefix}(\\d+|_(mend|grt)(_\\d+)+)\$" [$inst getName]]} {
     lappend hold_buffers $inst
   }
 }

@@ -16,10 +16,12 @@ proc logic_cells {} {
   return $cells
 }
 
-# a buffer of the given master named hold<N> between a pin and its net
+# a buffer of the given master between a pin and its net, named hold<N>, or every third
+# one hold_grt_<R>_<N> as the global-route stage names its cells
 proc insert_buffer {iterm master} {
   set net [$iterm getNet]
-  set name "hold[incr ::hold_count]"
+  set index [incr ::hold_count]
+  set name [expr {$index % 3 == 0 ? "hold_grt_0_$index" : "hold$index"}]
   set buffer [odb::dbInst_create $::block $master $name]
   set output [odb::dbNet_create $::block "${name}_net"]
   $iterm disconnect
