@@ -29,7 +29,7 @@ COMMON = design files|macros|corners
 run_tcl = env STAGE_IN=$(1) STAGE_OUT=$(2) SDC=$(SDC) BUILD=$(BUILD) \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
 
-.PHONY: all synth floorplan macros pins pdn scan place stitch report check cts grt grt_repair route eco_spef eco final gds views ci signoff \
+.PHONY: all synth floorplan macros pins pdn scan place stitch report check cts grt grt_shift grt_repair route eco_spef eco_shift eco final gds views ci signoff \
   model xcheck clean_flow
 
 all: report
@@ -96,10 +96,16 @@ grt: cts
 	  flow/scripts/mend_hold.tcl -- \
 	  $(call run_tcl,$(BUILD)/9_cts.odb,$(BUILD)/10_grt.odb,flow/global_route.tcl)
 
-grt_repair: grt
+grt_shift: grt
+	$(STAGE) grt_shift $(BUILD)/10_grt_shift.odb "$(call config_blocks,$(COMMON)|clock tree|hold|routing)" \
+	  $(BUILD)/10_grt.odb $(BUILD)/10_grt_func_setup.txt constraints/shift.sdc flow/global_route_shift.tcl \
+	  flow/scripts/open.tcl flow/scripts/mend_hold.tcl -- \
+	  $(call run_tcl,$(BUILD)/10_grt.odb,$(BUILD)/10_grt_shift.odb,flow/global_route_shift.tcl)
+
+grt_repair: grt_shift
 	$(STAGE) grt_repair $(BUILD)/10_grt_repair.odb "$(call config_blocks,$(COMMON)|clock tree|hold|routing)" \
-	  $(BUILD)/10_grt.odb $(SDC) flow/flow.sdc flow/global_route_repair.tcl flow/scripts/open.tcl -- \
-	  $(call run_tcl,$(BUILD)/10_grt.odb,$(BUILD)/10_grt_repair.odb,flow/global_route_repair.tcl)
+	  $(BUILD)/10_grt_shift.odb $(SDC) flow/flow.sdc flow/global_route_repair.tcl flow/scripts/open.tcl -- \
+	  $(call run_tcl,$(BUILD)/10_grt_shift.odb,$(BUILD)/10_grt_repair.odb,flow/global_route_repair.tcl)
 
 route: grt_repair
 	$(STAGE) route $(BUILD)/11_route.odb "$(call config_blocks,$(COMMON)|routing|detailed routing)" \
@@ -111,11 +117,18 @@ eco_spef: route
 	  $(BUILD)/11_route.odb flow/extract.tcl flow/scripts/open.tcl -- \
 	  $(call run_tcl,$(BUILD)/11_route.odb,$(BUILD)/11_route.spef,flow/extract.tcl)
 
-eco: eco_spef
+eco_shift: eco_spef
+	$(STAGE) eco_shift $(BUILD)/11_route_shift_hold.txt "$(call config_blocks,$(COMMON)|hold|routing)" \
+	  $(BUILD)/11_route.odb $(BUILD)/11_route.spef constraints/shift.sdc flow/eco_shift.tcl flow/scripts/open.tcl -- \
+	  env ECO_SPEF=$(BUILD)/11_route.spef \
+	  $(call run_tcl,$(BUILD)/11_route.odb,$(BUILD)/11_route_shift_hold.txt,flow/eco_shift.tcl)
+
+eco: eco_shift
 	$(STAGE) eco $(BUILD)/12_eco.odb "$(call config_blocks,$(COMMON)|clock tree|hold|routing|detailed routing|eco)" \
-	  $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(SDC) flow/flow.sdc flow/eco.tcl flow/scripts/open.tcl \
-	  flow/scripts/hold.tcl flow/scripts/mend_hold.tcl -- \
-	  env ECO_SPEF=$(BUILD)/11_route.spef $(call run_tcl,$(BUILD)/11_route.odb,$(BUILD)/12_eco.odb,flow/eco.tcl)
+	  $(BUILD)/11_route.odb $(BUILD)/11_route.spef $(BUILD)/11_route_shift_hold.txt $(SDC) flow/flow.sdc \
+	  flow/eco.tcl flow/scripts/open.tcl flow/scripts/hold.tcl flow/scripts/mend_hold.tcl -- \
+	  env ECO_SPEF=$(BUILD)/11_route.spef ECO_SHIFT_HOLD=$(BUILD)/11_route_shift_hold.txt \
+	  $(call run_tcl,$(BUILD)/11_route.odb,$(BUILD)/12_eco.odb,flow/eco.tcl)
 
 final: eco
 	$(STAGE) final $(FINAL)/final.odb "$(call config_blocks,$(COMMON))" \

@@ -18,8 +18,11 @@ found D1 to D6. Run 11 changed it once more (the trunk, H-tree and tap nets held
 to M6 and M7 with the wide rule on those layers only, register groups also split
 by span, and delay cells on the ``cfg_clk`` mux's scan input for shift mode), and
 that change was given with the requirements and the plan to one reviewer, who
-found E1 to E3. Each finding below has been fixed in the specification unless
-it is marked open.
+found E1 to E3. Run 12 changed it again (delay cells on the ``mac_clk`` mux's scan
+input, the M6 and M7 rule at the minimum width with double spacing, hold mended in
+shift mode at global routing and after routing), and that change was given with the
+requirements and the plan to one reviewer, who found F1 to F6. Each finding below has
+been fixed in the specification unless it is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -539,3 +542,59 @@ it is marked open.
      - open. In run 11's sign-off no ``cfg_clk`` to ``core_clk`` path misses hold
        in shift at SS, TT or FF (run 10: up to 186.1 ps). The offset itself has
        not been read per corner.
+   * - F1
+     - In shift, one offset of the ``mac_clk`` branch cannot serve both directions: the
+       header FIFO to P0 paths need it about 46 ps later at FF, while the read pointer's
+       synchronizer needs it 40 ps earlier. Any offset moves the shortfall onto the other
+       side, and onto the ``scan_in`` paths of the ``mac_clk`` chains.
+     - serious
+     - Size the offset against both directions, and give the synchronizer and the scan
+       inputs delay cells of their own.
+     - open. Run 12 sets a 40 ps offset, and the shift-mode hold stage at global routing
+       and the ECO's shift list mend what stays short in either direction, pins without
+       a functional setup check (synchronizer inputs, scan inputs) included.
+       Sign-off figures in ``runs/run12_route.rst``.
+   * - F2
+     - A delay cell needs 130 ps of functional setup slack at global routing and takes
+       130 ps off the pin's entry, so an endpoint can be left at 0 ps, while run 11 lost
+       a further 37 ps between global routing and extraction on the emit buffer.
+     - minor
+     - Require the charge plus the margin that global routing loses.
+     - open. A cell takes 64 to 80 ps at SS, so the charge already leaves 50 ps or more,
+       and ``grt_repair`` repairs setup after the rounds. Not measured apart.
+   * - F3
+     - Shift-mode hold is mended only at global routing, never after routing, and the
+       typical corner is never loaded, while setup repair after routing can speed up the
+       FIFO read mux.
+     - serious
+     - Mend hold in both modes after the last setup repair at every corner, and time both
+       modes again.
+     - open. The ECO now takes a list of shift-short endpoints from a shift-mode session
+       on the extracted route, with a 5 ps margin for TT. In run 12 the ECO's new route
+       lost setup on 40 long nets, so the routed database went on unrepaired.
+   * - F4
+     - Insertion delay and skew miss the plan's budget by a wide margin, and no part of
+       the change reduces them. ``cfg_clk`` arrives ahead of most ``core_clk``
+       registers, against the plan.
+     - serious
+     - Rebuild the distribution stage to its budget before the next run, for example on
+       M6 at 0.16 um for the trunk and upper H-tree, and size the ``cfg_clk`` padding on
+       extracted clocks.
+     - open. Run 12 shows the cause at global routing: one H-tree node drives 24 tap
+       buffers of four regions (129.6 fF), whose arrivals spread from 50 to 146 ps
+       behind it. Buffering every H-tree level and re-padding on global-route parasitics
+       is next.
+   * - F5
+     - The spacing rule covers M6 and M7, but the vertical runs lie on M5 at default
+       spacing, and the router keeps its free choice of layer.
+     - minor
+     - Put the rule on M5 and M6 and restrict the clock nets to them.
+     - open. In run 12 the clock nets above the leaves could not be held to M5 to M7
+       (overflow after 48 extra iterations), and M4 was opened again.
+   * - F6
+     - A scan enable run is split only above 30 um of spread, and the failing run had two
+       members 25 um from the rest, so the rule is not shown to split it.
+     - minor
+     - Split on the slew measured on the placed net, and check that net.
+     - The span is width plus height of the run's flops, 43.3 um for that run, so it is
+       split. Run 12 split 40 runs; sign-off slew in ``runs/run12_route.rst``.

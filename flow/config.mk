@@ -126,6 +126,11 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export TEST_ENABLE_FANOUT = 16
 export TEST_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export TEST_ENABLE_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+# repeaters between the test enable's gate and its root buffer, one for this many um
+export TEST_ENABLE_REPEAT = 50
+# a scan enable run whose flops spread wider than this in um gets a buffer for each part
+export SCAN_ENABLE_SPAN = 30
+export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export DIVIDER_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # the tree stage shares the machine with routing runs
@@ -135,13 +140,13 @@ export CTS_CORES = 3
 export CLOCK_DISTRIBUTION = u_core_clk_mux centroid u_mac_clk_mux corner
 export CLOCK_TRUNK_SPACING = 200
 # Run 10's double-width M5 broke M5.W.3 (a width of an even multiple of the minimum) and
-# M5.AUX.3 (no bends) 43 times and left 48 Rect Only markers, so the rule covers the plan's
-# trunk layers M6 and M7 only, and the global router keeps the nets under it there
-# (CLOCK_TRUNK_LAYERS).
+# M5.AUX.3 (no bends) 43 times, and run 11's double width on M6 and M7 broke M6.W.3 and
+# M7.W.3 46 times, so the rule doubles the spacing on M6 and M7 at the minimum width.
 export CLOCK_NDR_LAYERS = M6 M7
-# The estimate charges every clock wire at CTS_RC_LAYER. Trunk and distribution nets are
-# estimated at the rule's width on M6 for horizontal and M7 for vertical runs.
-export CLOCK_TRUNK_RC_LAYERS = M6 M7
+# The estimate charges every clock wire at CTS_RC_LAYER. Trunk and H-tree nets are
+# estimated on M6 for horizontal and M5 for vertical runs, where run 11 routed them
+# (M6 3,521 um, M5 4,275 um, M7 none).
+export CLOCK_TRUNK_RC_LAYERS = M6 M5
 # distribution to one tap per region of a grid over the die's bounding box
 export CLOCK_REGION_COLUMNS = 8
 export CLOCK_REGION_ROWS = 4
@@ -171,6 +176,8 @@ export CLOCK_PAD_PERCENTILE = 0.9
 export CLOCK_PAD_PASSES = 3
 # cfg_clk registers this much after the median core_clk register
 export CFG_CLOCK_LAG = 20
+# mac_clk registers this much after the median core_clk register in shift mode
+export MAC_SHIFT_LAG = 40
 export DIVIDER_FLOP = u_cfg_divider/state$$_SDFF_PP0_
 export DIVIDER_BUFFER = u_cfg_divider/u_buffer
 # timing repair after the tree, before routing
@@ -185,17 +192,23 @@ export HOLD_MARGIN = 5
 # the specification's budget is 10% of standard-cell area; repair stops at twice that so
 # that an overrun is measured rather than hidden
 export HOLD_BUFFER_PERCENT = 20
-# rounds of delay cells at global routing, before detailed routing
+# rounds of delay cells at global routing, before detailed routing, in each mode
 export GRT_HOLD_ROUNDS = 3
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
 # an endpoint gets a delay cell only with this much setup slack, in ps; a delay cell takes
-# about 64 ps at the slow corner
+# 64 to 80 ps at the slow corner on extracted wires
 export HOLD_SETUP_ROOM = 80
 
 # routing
-# the layers of the clock nets above the leaves (trunks, H-tree, taps, group entries) in
-# global routing; on M6 and M7 alone the 5,033 such nets still overflowed after 43 extra
-# iterations, so vertical runs may take M5 as well
-export CLOCK_TRUNK_LAYERS = M5-M7
+# The layers of the clock nets above the leaves (trunks, H-tree, taps, delay cells, group
+# entries) in global routing. On M6 and M7 alone run 11's 5,033 such nets still overflowed
+# after 43 extra iterations, and on M5 to M7 run 12's 7,336 (2,300 more delay cells in
+# front of the groups) still overflowed after 48, so M4 is open to them as well.
+export CLOCK_TRUNK_LAYERS = M4-M7
+# At global routing a delay cell needs more setup slack than after extraction. Run 11's
+# emit buffer read select lost 77 ps of setup at SS to a delay cell put in there and ended
+# 33.8 ps short.
+export GRT_HOLD_SETUP_ROOM = 130
 # Repair at global routing aims this far beyond the limits. In run 10 the emit buffer's
 # read select tree lost 56.7 ps of setup from global routing (-19.6 ps after repair) to
 # the extracted route (-76.3 ps), and its slews reached 366 ps against 320, so setup is
@@ -213,14 +226,19 @@ export ANTENNA_ITERATIONS = 3
 export DETAILED_ROUTE_ITERATIONS = 20
 
 # eco
-# Run 8's repair stopped at its first setup move with RSZ-0074: the global router, started
-# incrementally on the routed database, found a route to one of four pins of a net near the
-# notch, whose pins were off their tracks. On run 10's routed database the setup repair
-# stopped with RSZ-0074 again (a net in the emit buffer), and the ECO route of the 5,800
-# hold cells, 16,000 nets in all, stopped in its third pass with DRT-1231 (a flop's D pin
-# without an access point). Run 10 therefore goes on without repair.
+# Setup repair on routed databases has stopped with RSZ-0074 (runs 8 and 10), which the
+# stage reports and passes by. Run 10's ECO route of 5,800 delay cells stopped with
+# DRT-1231, which the stage now answers by taking the wires off the pin's net and routing
+# again. On run 11's routed database the ECO put in 901 delay cells in 40 s, and its route
+# took 18 minutes a pass at six threads, with 8,165 violations after the first pass and 379
+# after the second. In run 12 the ECO mended hold (-56.5 to -22.5 ps) but rerouted 3,346
+# nets, 40 of which grew by more than 10 fF, and setup fell from +2.6 to -226.9 ps, so the
+# routed database goes on unrepaired until the ECO keeps the other cells in place.
 export ECO_REPAIR = 0
 export ECO_HOLD_ROUNDS = 4
+# a delay cell's delay at FF, for the endpoints short of hold in shift, which the
+# functional session cannot time again
+export ECO_SHIFT_CELL_DELAY = 30
 export ECO_SETUP_ITERATIONS = 50
 # the ECO's router reworks only the new wires and the spots that the main route left, whose
 # count stayed flat from the seventh pass on, so it stops after eight passes

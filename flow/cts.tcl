@@ -88,12 +88,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# double width and spacing for trunks and distribution
+# double spacing for trunks and distribution
+# Run 11's double width broke M6.W.3 and M7.W.3 at 46 wrong-way jogs, because the width
+# tables of M6 and M7 allow no even multiple of the minimum width, so the rule keeps the
+# minimum width and only doubles the spacing.
 set widths {}
 set spacings {}
 foreach layer $::env(CLOCK_NDR_LAYERS) {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
-  lappend widths $layer [expr {2 * [microns [$tech_layer getWidth]]}]
+  lappend widths $layer [microns [$tech_layer getWidth]]
   lappend spacings $layer [expr {2 * [microns [$tech_layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -407,6 +410,50 @@ foreach net $test_enable_nets {
   puts "test enable fan-out: $name, $count pins, $levels levels of buffers"
 }
 
+# scan enable runs that spread
+# A run buffer drives the SE pins of its run of flops, and a run that the chain's snake
+# carries across a band (run 11: 2 of 33 flops 25 um from the rest) left SE pins at 372 ps
+# of slew, which repair passed by. Such a run is split by span, with a buffer for each part.
+set split_runs 0
+foreach net [$block getNets] {
+  if {![regexp {^scan_enable_chain[0-9]+_[0-9]+$} [$net getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [split_sinks $loads [llength $loads] $::env(SCAN_ENABLE_SPAN)]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set index 0
+  foreach group $groups {
+    set output [clock_cell [$net getName]_part[incr index] $::env(TEST_ENABLE_BUFFER) {*}[sinks_centre $group] $net]
+    $output setSigType SIGNAL
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  incr split_runs
+}
+puts "scan enable runs split by span: $split_runs"
+
+# scan output port buffers
+# A chain's last flop also drives logic, and run 11's scan_out[2] met that logic without a
+# buffer, so each scan output gets a buffer of its own beside its port.
+foreach term [$block getBTerms] {
+  if {![regexp {^scan_out\[[0-9]+\]$} [$term getName]]} {
+    continue
+  }
+  set net [$term getNet]
+  set box [$term getBBox]
+  set base [string map {[ _ ] {}} [$term getName]]
+  $term disconnect
+  set output [clock_cell ${base}_port_buffer $::env(SCAN_OUT_BUFFER) \
+    [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $net]
+  $output setSigType SIGNAL
+  $term connect $output
+}
+
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -492,51 +539,64 @@ for {set pass 1} {$pass <= $::env(CLOCK_PAD_PASSES)} {incr pass} {
   estimate_clock_parasitics $::env(CTS_RC_LAYER)
 }
 
-# cfg_clk in shift mode
-# In shift mode scan_clk reaches the three muxes' scan inputs from one net, and the cfg_clk
-# tree below its mux is shorter than the core_clk tree below its own by the trunk, the
-# H-tree and the taps. In func the divider's path makes up the difference; in shift
-# nothing did, and run 10's sign-off read the cfg_clk registers 270 ps ahead of the
-# core_clk registers at FF, with cfg_clk to core_clk paths up to 186 ps short of hold. The
-# cfg_clk mux's scan input gets delay cells until, in shift mode, the cfg_clk median
-# trails the core_clk median by CFG_CLOCK_LAG as in func. The difference is measured with
-# a clock on scan_clk that exists only in this loop.
-set core_mux_pin [get_pins u_core_clk_mux/u_mux/B1]
-set cfg_mux_pin [get_pins u_cfg_clk_mux/u_mux/B1]
-set cfg_median [percentile [lmap pin $cfg_sinks {pin_arrival $pin}] 0.5]
+# cfg_clk and mac_clk in shift mode
+# In shift mode scan_clk reaches the three muxes' scan inputs from one net, and the trees
+# below the cfg_clk and mac_clk muxes are shorter than the core_clk tree below its own. In
+# func the divider's path makes up the difference for cfg_clk. In shift nothing did: run
+# 10's sign-off read the cfg_clk registers 270 ps ahead of the core_clk registers at FF,
+# and run 11's read the mac_clk registers 84 ps ahead, with header FIFO to P0 paths up to
+# 46 ps short of hold. Each of the two muxes' scan inputs gets delay cells until, in shift
+# mode, its domain's median register trails the core_clk median by the domain's lag. The
+# difference is measured with a clock on scan_clk that exists only in this loop.
+set mac_sinks {}
+dict for {group sinks} $group_sinks {
+  if {[lindex [dict get $group_domain $group] 0] eq "mac_clk"} {
+    lappend mac_sinks {*}$sinks
+  }
+}
 set core_below [expr {$core_median - [pin_arrival u_core_clk_mux/u_mux/Y]}]
-set cfg_below [expr {$cfg_median - [pin_arrival u_cfg_clk_mux/u_mux/Y]}]
+set shifted [list u_cfg_clk_mux $cfg_sinks $::env(CFG_CLOCK_LAG) u_mac_clk_mux $mac_sinks $::env(MAC_SHIFT_LAG)]
+foreach {mux sinks lag} $shifted {
+  set median [percentile [lmap pin $sinks {pin_arrival $pin}] 0.5]
+  set below($mux) [expr {$median - [pin_arrival $mux/u_mux/Y]}]
+}
 create_clock -name flow_scan_probe -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks flow_scan_probe]
-set cell_delay $::env(CLOCK_PAD_DELAY)
-set previous ""
 set scan_pads 0
-for {set pass 1} {$pass <= $::env(CLOCK_PAD_PASSES) + 1} {incr pass} {
-  set core_input [pin_arrival u_core_clk_mux/u_mux/B1]
-  set cfg_input [pin_arrival u_cfg_clk_mux/u_mux/B1]
-  set shift_lag [expr {$cfg_input + $cfg_below - $core_input - $core_below}]
-  if {$previous ne ""} {
-    set cell_delay [expr {max(($cfg_input - [lindex $previous 0]) / [lindex $previous 1], 5.0)}]
+foreach {mux sinks lag} $shifted {
+  set domain [string range $mux 2 end-4]
+  set mux_pin [get_pins $mux/u_mux/B1]
+  set cell_delay $::env(CLOCK_PAD_DELAY)
+  set previous ""
+  set added 0
+  for {set pass 1} {$pass <= $::env(CLOCK_PAD_PASSES) + 1} {incr pass} {
+    set core_input [pin_arrival u_core_clk_mux/u_mux/B1]
+    set input [pin_arrival $mux/u_mux/B1]
+    set shift_lag [expr {$input + $below($mux) - $core_input - $core_below}]
+    if {$previous ne ""} {
+      set cell_delay [expr {max(($input - [lindex $previous 0]) / [lindex $previous 1], 5.0)}]
+    }
+    set count [expr {int(round(($lag - $shift_lag) / $cell_delay))}]
+    puts [format "%s in shift: %.1f ps after core_clk (below the muxes %.1f and %.1f ps), %d delay cells" \
+      $domain $shift_lag $below($mux) $core_below $count]
+    if {$count <= 0 || $pass > $::env(CLOCK_PAD_PASSES)} {
+      break
+    }
+    set previous [list $input $count]
+    lassign [location [$block findInst $mux/u_mux]] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set name clock_scan_pad_[incr scan_pads]
+      insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -net [get_full_name [get_nets -of_objects $mux_pin]] \
+        -load_pins $mux_pin -location [legal_point [expr {$x - 2}] $y] \
+        -buffer_name $name -net_name ${name}_out
+      incr added
+    }
+    detailed_placement
+    estimate_clock_parasitics $::env(CTS_RC_LAYER)
   }
-  set count [expr {int(round(($::env(CFG_CLOCK_LAG) - $shift_lag) / $cell_delay))}]
-  puts [format "cfg_clk in shift: %.1f ps after core_clk (below the muxes %.1f and %.1f ps), %d delay cells" \
-    $shift_lag $cfg_below $core_below $count]
-  if {$count <= 0 || $pass > $::env(CLOCK_PAD_PASSES)} {
-    break
-  }
-  set previous [list $cfg_input $count]
-  lassign [location [$block findInst u_cfg_clk_mux/u_mux]] x y
-  for {set i 0} {$i < $count} {incr i} {
-    set name clock_scan_pad_[incr scan_pads]
-    insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -net [get_full_name [get_nets -of_objects $cfg_mux_pin]] \
-      -load_pins $cfg_mux_pin -location [legal_point [expr {$x - 2}] $y] \
-      -buffer_name $name -net_name ${name}_out
-  }
-  detailed_placement
-  estimate_clock_parasitics $::env(CTS_RC_LAYER)
+  puts "$domain in shift: $added delay cells on the mux's scan input"
 }
 delete_clock [get_clocks flow_scan_probe]
-puts "cfg_clk in shift: $scan_pads delay cells on the mux's scan input"
 
 # divided clock
 # The divider's output runs from the flop through an inverter to the buffer that defines

@@ -69,9 +69,21 @@ foreach line [split [read $file] \n] {
 close $file
 puts "eco: [dict size $rect_nets] clock nets with Rect Only markers"
 
+# endpoints short of hold in shift, from a session of that mode
+set shift_short {}
+set file [open $::env(ECO_SHIFT_HOLD)]
+foreach line [split [string trim [read $file]] \n] {
+  if {[llength $line] != 2} {
+    continue
+  }
+  lappend shift_short $line
+}
+close $file
+puts "eco: [llength $shift_short] endpoints short of hold in shift"
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup >= 0 && $hold >= 0 && [dict size $rect_nets] == 0 || !$::env(ECO_REPAIR)} {
+if {$setup >= 0 && $hold >= 0 && [dict size $rect_nets] == 0 && [llength $shift_short] == 0 || !$::env(ECO_REPAIR)} {
   puts "eco: no repair, setup $setup, hold $hold, repair enabled $::env(ECO_REPAIR)"
   # extraction dropped the router's patches, so the routed database goes on as it was read
   file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
@@ -97,14 +109,56 @@ remove_fillers
 set started [clock seconds]
 if {[catch {
   global_route -start_incremental
+  # delay cells stay as they are through the setup repair
+  set hold_cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {(^|/)hold_(grt|mend)_[0-9_]+$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend hold_cells $inst
+    }
+  }
   if {$setup < 0 && [catch {
-    repair_timing -setup -skip_pin_swap -setup_margin 0 -max_iterations $::env(ECO_SETUP_ITERATIONS)
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0 \
+      -max_iterations $::env(ECO_SETUP_ITERATIONS)
   } message]} {
     puts "eco: SETUP REPAIR FAILED: $message"
   }
+  foreach inst $hold_cells {
+    $inst setDoNotTouch 0
+  }
   # Hold repair with incremental routing took seconds a cell at global route, so the short
-  # endpoints get delay cells straight in front of their pins, a round at a time.
-  mend_hold $::env(ECO_HOLD_ROUNDS)
+  # endpoints get delay cells straight in front of their pins, a round at a time. The
+  # margin covers the typical corner, which the session does not load.
+  # functional setup slack of the shift-short pins, before any delay cell goes in
+  set shift_entries {}
+  foreach entry $shift_short {
+    lassign $entry name slack
+    set pin [get_pins $name]
+    lappend shift_entries [list $name $slack [get_property $pin slack_max]]
+  }
+  mend_hold $::env(ECO_HOLD_ROUNDS) $::env(HOLD_MARGIN)
+  # Each shift-short endpoint gets as many delay cells as its shortfall asks for at the
+  # fast corner, where one is about ECO_SHIFT_CELL_DELAY, if its functional setup slack
+  # leaves room for one more than that.
+  set hold_cell [get_lib_cells */$::env(HOLD_CELL)]
+  unset_dont_use $hold_cell
+  set shift_cells 0
+  foreach entry $shift_entries {
+    lassign $entry name slack setup
+    set count [expr {int(ceil(($::env(HOLD_MARGIN) - $slack) / $::env(ECO_SHIFT_CELL_DELAY)))}]
+    if {$setup ne "" && $setup < $::env(HOLD_SETUP_ROOM) * ($count + 1)} {
+      puts "eco: $name left short in shift ($slack ps), setup slack $setup"
+      continue
+    }
+    set pin [get_pins $name]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $::env(HOLD_CELL) -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins $pin -buffer_name hold_mend_2${i}_$shift_cells -net_name hold_mend_2${i}_$shift_cells
+    }
+    incr shift_cells
+  }
+  set_dont_use $hold_cell
+  puts "eco: $shift_cells shift-short endpoints given delay cells"
   detailed_placement
 } message]} {
   puts "eco: REPAIR FAILED after [expr {[clock seconds] - $started}] s: $message"

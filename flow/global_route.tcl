@@ -34,6 +34,29 @@ insert_buffer -buffer_cell $::env(TEST_ENABLE_ROOT_BUFFER) -net test_en \
   -location [list [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
     [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]] \
   -buffer_name test_enable_root -net_name test_enable_root
+
+# The gate that forms the test enable sits beside the scan ports, and run 11's root buffer
+# at the centre of its loads took 548 ps of slew at SS from that gate across 210 um, so
+# the wire gets repeaters.
+proc cell_centre {name} {
+  set box [[$::block findInst $name] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set root_buffer [get_cells -of_objects [get_pins -of_objects [get_nets test_en] -filter "direction == output"]]
+set root_input [get_pins -of_objects $root_buffer -filter "direction == input"]
+set driver [get_pins -of_objects [get_nets -of_objects $root_input] -filter "direction == output"]
+lassign [cell_centre [get_full_name [get_cells -of_objects $driver]]] x0 y0
+lassign [cell_centre [get_full_name $root_buffer]] x1 y1
+set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+set repeaters [expr {int($length / $::env(TEST_ENABLE_REPEAT))}]
+for {set i 1} {$i <= $repeaters} {incr i} {
+  set fraction [expr {double($i) / ($repeaters + 1)}]
+  insert_buffer -buffer_cell $::env(TEST_ENABLE_BUFFER) -net [get_full_name [get_nets -of_objects $root_input]] \
+    -load_pins $root_input \
+    -location [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]] \
+    -buffer_name test_enable_repeater_$i -net_name test_enable_repeater_$i
+}
+puts "test enable root: [format %.1f $length] um from its gate, $repeaters repeaters"
 detailed_placement
 
 # routing
@@ -66,7 +89,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_grt_repair.rpt
 for {set round 0} {$round < $::env(GRT_HOLD_ROUNDS)} {incr round} {
   estimate_parasitics -global_routing
-  if {[mend_hold 1 $::env(HOLD_MARGIN) hold_grt_$round incremental] == 0} {
+  if {[mend_hold 1 $::env(HOLD_MARGIN) hold_grt_$round incremental $::env(GRT_HOLD_SETUP_ROOM)] == 0} {
     break
   }
   detailed_placement
@@ -81,5 +104,24 @@ report_tns -digits 1
 puts "hold: [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max -1e-12]] endpoints short at global-route parasitics"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+# setup slack of every register and macro input in func, for the shift-mode hold stage
+set file [open [file rootname $::env(STAGE_OUT)]_func_setup.txt w]
+set pins [all_registers -data_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  }
+}
+# a pin without a setup check in func, such as a synchronizer's first stage, is written
+# with ample room
+foreach pin $pins {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack > 1e6} {
+    set slack 1e6
+  }
+  puts $file "[get_full_name $pin] $slack"
+}
+close $file
 
 save_stage

@@ -20,8 +20,33 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(GRT_SETUP_MARGIN) \
-  -max_iterations $::env(CTS_REPAIR_ITERATIONS)
+# Run 11's setup repair here also sized three delay cells up to SLVT buffers, and one of
+# them left a template bank's write data 31.8 ps short of hold at FF, so the delay cells
+# are held for the setup repair. repair_design cannot run with them held, because it may
+# need to buffer a net in front of one (RSZ-3006).
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)hold_(grt|mend)_[0-9_]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend hold_cells $inst
+  }
+}
+puts "delay cells held: [llength $hold_cells]"
+# should the held cells stop the repair as well, it runs again with them free
+if {[catch {
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(GRT_SETUP_MARGIN) \
+    -max_iterations $::env(CTS_REPAIR_ITERATIONS)
+} message]} {
+  puts "setup repair with the delay cells held stopped: $message"
+  foreach inst $hold_cells {
+    $inst setDoNotTouch 0
+  }
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(GRT_SETUP_MARGIN) \
+    -max_iterations $::env(CTS_REPAIR_ITERATIONS)
+}
+foreach inst $hold_cells {
+  $inst setDoNotTouch 0
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_grt_setup.rpt

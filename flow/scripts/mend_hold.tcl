@@ -1,10 +1,20 @@
 # Short endpoints get delay cells put in front of their pins, one round at a time, each
 # cell driving that pin alone. An endpoint whose setup slack would not take another cell
-# is left short and listed. An endpoint is short below margin, in the SDC's unit (ps).
+# is left short and listed. An endpoint is short below margin, and its setup slack must
+# be at least room, both in the SDC's unit (ps). Given the name of a global dict of setup
+# slacks by pin, read in another mode's session, those are used in place of this
+# session's, a pin that the dict lacks is left short, and each cell put in takes room off
+# its pin's entry.
 # Given "incremental", the cells go in under an incremental global route, with placement
 # parasitics, and the caller ends that route if any cell went in. Returns the number of
 # cells put in.
-proc mend_hold {rounds {margin 0} {prefix hold_mend} {parasitics ""}} {
+proc mend_hold {rounds {margin 0} {prefix hold_mend} {parasitics ""} {room ""} {setup_slacks ""}} {
+  if {$room eq ""} {
+    set room $::env(HOLD_SETUP_ROOM)
+  }
+  if {$setup_slacks ne ""} {
+    upvar #0 $setup_slacks given
+  }
   set hold_cell [get_lib_cells */$::env(HOLD_CELL)]
   unset_dont_use $hold_cell
   set total 0
@@ -28,12 +38,22 @@ proc mend_hold {rounds {margin 0} {prefix hold_mend} {parasitics ""}} {
     set chosen {}
     foreach name $pins {
       set pin [get_pins $name]
-      set setup [get_property $pin slack_max]
-      if {$setup ne "" && $setup < $::env(HOLD_SETUP_ROOM)} {
+      if {$setup_slacks eq ""} {
+        set setup [get_property $pin slack_max]
+      } elseif {[dict exists $given $name]} {
+        set setup [dict get $given $name]
+      } else {
+        puts "mend_hold: $name left short, no setup slack given"
+        continue
+      }
+      if {$setup ne "" && $setup < $room} {
         puts "mend_hold: $name left short, setup slack $setup"
         continue
       }
       lappend chosen [list $pin [get_full_name [get_nets -of_objects $pin]]]
+      if {$setup_slacks ne ""} {
+        dict set given $name [expr {$setup - $room}]
+      }
     }
     if {$parasitics eq "incremental" && [llength $chosen] > 0} {
       global_route -start_incremental

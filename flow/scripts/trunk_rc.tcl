@@ -1,8 +1,8 @@
 # Placement parasitics. estimate_parasitics takes one wire RC for every clock net, that of
 # the clock layer, so each net under the clock_trunk rule that a trunk repeater or an
-# H-tree node drives is estimated again at the rule's width on the layers in
-# CLOCK_TRUNK_RC_LAYERS (horizontal, then vertical), with the layers' own capacitance per
-# micron. The clock RC is then set back for the other nets.
+# H-tree node drives is estimated again on the layers in CLOCK_TRUNK_RC_LAYERS (horizontal,
+# then vertical), at the rule's width where the rule covers the layer, with the layers' own
+# capacitance per micron. The clock RC is then set back for the other nets.
 proc estimate_clock_parasitics {clock_layer} {
   set_wire_rc -clock -layer $clock_layer
   estimate_parasitics -placement
@@ -16,7 +16,11 @@ proc estimate_clock_parasitics {clock_layer} {
   set capacitance {}
   foreach name $::env(CLOCK_TRUNK_RC_LAYERS) {
     set layer [$tech findLayer $name]
-    set width_ratio [expr {double([[$rule getLayerRule $layer] getWidth]) / [$layer getWidth]}]
+    set layer_rule [$rule getLayerRule $layer]
+    set width_ratio 1.0
+    if {$layer_rule ne "NULL"} {
+      set width_ratio [expr {double([$layer_rule getWidth]) / [$layer getWidth]}]
+    }
     set scene [sta::find_scene [lindex [sta::scenes] 0]]
     lappend resistance [expr {[est::layer_resistance $layer $scene] * 1e-9 / $width_ratio}]
     lappend capacitance [expr {[est::layer_capacitance $layer $scene] * 1e9}]
