@@ -521,8 +521,11 @@ been fixed in the specification unless it is marked open.
      - open, confirmed. In run 11 the ``mac_clk`` tree below its mux is the
        shorter one, and in shift at FF a header FIFO entry is clocked at 246.4 ps
        against 330.4 ps for the P0 header register. Shift hold misses by up to
-       46.0 ps on 1,215 endpoints, all header FIFO to P0. The delay cells on the
-       ``mac_clk`` mux's scan input are still to be built.
+       46.0 ps on 1,215 endpoints, all header FIFO to P0. Run 12 puts 5 delay
+       cells on the ``mac_clk`` mux's scan input (40 ps lag in shift, estimate) and
+       mends what stays short in shift at global routing. Its sign-off has no header
+       FIFO to P0 miss left, and 89 shift endpoints at FF short by up to 61.4 ps, the
+       same ones that miss in func.
    * - E2
      - The 669 clock slew misses were counted at TT, while the requirements
        ask for slew to be read at every corner, and the span bounds only the

@@ -9,10 +9,10 @@ specified in the interface specification, and the reasons for the figures in
 the specification.
 
 The block is not signed off. Figures from the layout name the run that made
-them (see the run records). Run 11 is the latest routed layout, judged by a
+them (see the run records). Run 12 is the latest routed layout, judged by a
 whole sign-off run. Its timing, power and clock figures use extracted
 parasitics but rest on SRAM models with only a typical view, so they are
-estimates. Run 11 was built from the RTL with its three changes since freeze
+estimates. Runs 11 and 12 were built from the RTL with its three changes since freeze
 (``cfg_phase`` from its own toggle flop, the power-up release of the divider,
 and the header class registered at P1).
 
@@ -62,13 +62,13 @@ a port.
 
 The top balances each clock to the mean arrival of that clock at the block's
 registers, because every port budget below counts from that mean. The
-following means come from ``make views`` on run 11's routed database with its
+following means come from ``make views`` on run 12's routed database with its
 extracted parasitics, one corner loaded at a time, and include the delay of the
 ``BUFx4_ASAP7_75t_L`` that the block's SDC puts in front of each clock pin. They
 are estimates, and the ``core_clk`` and ``mac_clk`` figures at SS are over the
 specification's limits.
 
-.. list-table:: Mean clock arrival at the block's registers (run 11, estimate)
+.. list-table:: Mean clock arrival at the block's registers (run 12, estimate)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -77,28 +77,28 @@ specification's limits.
      - TT
      - FF
    * - ``core_clk``
-     - 382 ps
-     - 312 ps
-     - 272 ps
+     - 433 ps
+     - 354 ps
+     - 309 ps
    * - ``mac_clk``
-     - 374 ps
-     - 307 ps
-     - 268 ps
+     - 391 ps
+     - 318 ps
+     - 275 ps
    * - ``cfg_clk``, as the views' timing reports give it
-     - 313 ps
-     - 232 ps
-     - 186 ps
+     - 394 ps
+     - 292 ps
+     - 234 ps
    * - ``scan_clk``, shift mode
-     - 382 ps
-     - 302 ps
-     - 256 ps
+     - 463 ps
+     - 370 ps
+     - 315 ps
 
-In run 11 the arrivals at SS without derates, over every register and SRAM
-clock pin, spread from 323.1 to 469.7 ps for ``core_clk``, from 359.7 to 431.8
-ps for ``mac_clk`` and from 297.3 to 330.2 ps for ``cfg_clk``, measured from the
-``core_clk`` pin through the divider by the project's clock script. The
-``cfg_clk`` figure of the views' reports is lower than that script's, and the
-difference has not been traced. The skew limit is 80 ps in each domain. The
+In run 12 the arrivals at SS without derates, over every register and SRAM
+clock pin, spread from 395.4 to 505.1 ps for ``core_clk``, from 380.7 to 442.2
+ps for ``mac_clk`` and from 379.7 to 412.8 ps for ``cfg_clk``, measured from the
+``core_clk`` pin through the divider by the project's clock script. In run 11
+the ``cfg_clk`` mean of the views' reports was below that script's range, and the
+difference was not traced. The skew limit is 80 ps in each domain. The
 ``core_clk`` tree misses it and the 350 ps insertion limit, and the ``mac_clk`` tree
 misses the insertion limit. ``make views`` writes the means of the final layout at every corner
 into its timing reports (section Hand-off views).
@@ -396,43 +396,47 @@ insertion. The top reads its hold against the block from the model of the
 fast corner, whose clock-to-output is the fast one because only that corner
 was loaded when it was written.
 
-``make views`` was run on run 11's routed database. Its worst ``func`` slacks
-are those of the sign-off run: setup -33.8 ps at SS, and hold +15.0 ps at SS,
--6.3 ps at TT and -31.8 ps at FF. In ``shift`` the hand-off SDC gives hold
--8.1, -28.8 and -40.3 ps.
+``make views`` was run on run 12's routed database. Its worst ``func`` hold
+slacks and its SS setup slack are those of the sign-off run: setup +2.6 ps at SS,
+and hold -6.1 ps at SS, -32.4 ps at TT and -49.9 ps at FF. In ``shift`` the
+hand-off SDC gives hold +18.5, -27.4 and -61.4 ps. It holds ``scan_en`` at 1, under
+which OpenSTA does not time the scan flops' D inputs, so the sign-off run's shift
+misses (89 endpoints at FF) are more than the hand-off SDC shows (23).
 
 
 Sign-off status
 ===============
 
-Nothing is signed off. Run 11's whole sign-off run passed 23 checks, the RTL
-check among them. The open checks and their figures are below.
+Nothing is signed off. Run 12's whole sign-off run passed 23 checks, the RTL
+check among them, and its DRC passed as well. The open checks and their figures
+are below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - state (run 11)
+     - state (run 12)
    * - function: bench, mutants, coverage, RTL check, equivalence, crossings,
        gate-level simulation
      - pass
-   * - setup at SS, both modes
-     - -33.8 ps in ``func`` (31 endpoints), met in ``shift``
+   * - setup at SS, TT and FF, both modes
+     - met (+2.6 ps at SS in ``func``)
    * - hold at SS, TT and FF, both modes
-     - ``func`` +15.0, -6.3 and -31.8 ps; ``shift`` -34.3, -39.9 and -46.0 ps
-       (``mac_clk`` registers ahead of ``core_clk`` in shift). Nothing was repaired
-       after routing.
+     - ``func`` -6.1, -32.4 and -49.9 ps; ``shift`` -6.1, -32.4 and -61.4 ps, on the
+       same endpoints between taps of one H-tree node. Nothing was repaired after
+       routing.
    * - clock insertion delay, skew and slew
-     - over the limits (``core_clk`` up to 469.7 ps, skew 146.6 ps at SS; clock
-       slew 127.7 ps at TT on 3 pins)
+     - over the limits (``core_clk`` up to 505.1 ps, skew 109.7 ps at SS; clock
+       slew 88.0 ps at TT on 2 pins)
+   * - slew, capacitance, port buffers
+     - 5 tap buffer inputs at 325.4 ps of slew at FF, against 320 ps; the rest pass
    * - hold-buffer area, SLVT share
-     - 7.11% of cell area, 0.89% of cells
+     - 8.28% of cell area, 1.11% of cells
    * - routing, DRC, LVS, antennas
-     - one router marker on M2. DRC markers on M6 and M7 lie on the wrong-way
-       jogs of the double-width clock wires. LVS is clean. The kit has no
-       antenna rules.
+     - one router marker on M2. DRC and LVS are clean. The kit has no antenna
+       rules.
    * - static IR drop
-     - 1.80% on the worst rail against 2% (estimate)
+     - 1.87% on VDD and 1.52% on VSS against 2% (estimate)
    * - hand-off views
-     - ``make views`` built every view from run 11
+     - ``make views`` built every view from run 12

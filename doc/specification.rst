@@ -1244,14 +1244,20 @@ flop's own input. ``cfg_phase`` is taken from ``phase_toggle`` on an ordinary
 then stay in step. Each mux drives a BUFx24 beside it, and from there a trunk
 runs to the root of its tree at the centroid of its sinks (``core_clk`` near
 the centre of the lower band, ``mac_clk`` at the inside corner). The trunk,
-H-tree and tap nets route on M6 and M7 at twice the width and spacing, and the
-leaf nets route as signals on M2 to M7. The tree builder estimates the leaf
-nets with the RC of M5 and the trunk nets at the rule's width on M6 and M7.
+H-tree and tap nets route on M4 to M7, at the minimum width and twice the
+spacing on M6 and M7, because the width tables of those layers allow no even
+multiple of the minimum width. The leaf nets route as signals on M2 to M7. The
+tree builder estimates the leaf nets with the RC of M5, and the trunk and H-tree
+nets with that of M6 for horizontal and M5 for vertical runs.
 
-In shift mode ``scan_clk`` reaches the three muxes' scan inputs from one net,
-and nothing stands for the divider's path. Delay cells on the ``cfg_clk``
-mux's scan input make up for it, so that the ``cfg_clk`` registers trail the
-``core_clk`` registers in shift as they do in func.
+In shift mode ``scan_clk`` reaches the three muxes' scan inputs from one net.
+For ``cfg_clk`` nothing stands for the divider's path, and the ``mac_clk`` tree
+below its mux is shorter than the ``core_clk`` tree. Delay cells on the
+``cfg_clk`` and ``mac_clk`` muxes' scan inputs make up for it, so that in shift
+the ``cfg_clk`` registers trail the ``core_clk`` registers by about 20 ps and the
+``mac_clk`` registers by about 40 ps (estimates at SS). Hold in shift mode is
+mended at global routing in a session of that mode, because the functional
+session leaves the crossings between the domains without a hold check.
 
 Nearly every register is behind a clock gate, so each gate is an ICGx4, which
 drives the wire to the root of its gated tree. SRAM clock pins are taken off
