@@ -232,8 +232,10 @@ export DETAILED_ROUTE_ITERATIONS = 20
 # again. On run 11's routed database the ECO put in 901 delay cells in 40 s, and its route
 # took 18 minutes a pass at six threads, with 8,165 violations after the first pass and 379
 # after the second. In run 12 the ECO mended hold (-56.5 to -22.5 ps) but rerouted 3,346
-# nets, 40 of which grew by more than 10 fF, and setup fell from +2.6 to -226.9 ps, so the
-# routed database goes on unrepaired until the ECO keeps the other cells in place.
+# nets, 40 of which grew by more than 10 fF, and setup fell from +2.6 to -226.9 ps. With the
+# unchanged cells locked through the legalisation, a trial on the same route rerouted 977
+# nets and ended at setup -13.1 ps and hold -24.1 ps, so the routed database still goes on
+# unrepaired.
 export ECO_REPAIR = 0
 export ECO_HOLD_ROUNDS = 4
 # a delay cell's delay at FF, for the endpoints short of hold in shift, which the

@@ -159,7 +159,21 @@ if {[catch {
   }
   set_dont_use $hold_cell
   puts "eco: $shift_cells shift-short endpoints given delay cells"
+  # Only new and resized cells move. In run 12 the legalisation moved neighbours too, and
+  # the new route of their nets took 40 long nets more than 10 fF higher.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 } message]} {
   puts "eco: REPAIR FAILED after [expr {[clock seconds] - $started}] s: $message"
   puts "eco: the routed database goes on unrepaired"

@@ -146,8 +146,11 @@ pipeline (``u_pipeline/net8725`` from 20.6 to 60.6 fF, a 391 ps wire arc afterwa
 ECO's legalisation had moved neighbours of the new cells, whose nets were then rerouted
 along with the new ones. ``ECO_REPAIR`` was set back to 0, and the routed database went
 on unrepaired. A version of the ECO that locks every unchanged cell through the
-legalisation rerouted 977 nets instead of 3,346. Its trial on this route (four threads)
-had not finished when this record was written, and its result is not part of the run.
+legalisation rerouted 977 nets instead of 3,346. Its trial on this route (four threads,
+in a scratch folder, outside ``make signoff``) left 915 violations after the first pass
+(10,490 before) and one after the last, and its extraction read setup -13.1 ps and hold
+-24.1 ps. That is still short of setup, so ``ECO_REPAIR`` stays 0, and the trial's figures
+are not sign-off figures.
 
 Sign-off
 --------
@@ -242,8 +245,8 @@ What this run leaves open
   24 tap buffers of four regions, and the padding set on the placement estimate does not
   hold on routed wires. Buffering every level and padding again on global-route
   parasitics is next (design review F4).
-- The ECO's new route lengthened 40 long nets; a version that keeps unchanged cells in
-  place is written but not yet shown on a whole run.
+- The ECO's new route lengthened 40 long nets. With unchanged cells locked, a trial
+  ended at setup -13.1 ps and hold -24.1 ps (own extraction), so the ECO stays off.
 - Tap buffer inputs on the same node nets are at 325 ps of slew at FF, and two clock pins
   over 60 ps at TT.
 - ``core_clk`` insertion is 505.1 ps at SS against the plan's 350 ps, and its skew 109.7
