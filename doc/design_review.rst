@@ -21,8 +21,11 @@ that change was given with the requirements and the plan to one reviewer, who
 found E1 to E3. Run 12 changed it again (delay cells on the ``mac_clk`` mux's scan
 input, the M6 and M7 rule at the minimum width with double spacing, hold mended in
 shift mode at global routing and after routing), and that change was given with the
-requirements and the plan to one reviewer, who found F1 to F6. Each finding below has
-been fixed in the specification unless it is marked open.
+requirements and the plan to one reviewer, who found F1 to F6. Run 13 changed it once
+more (a buffer at every level of the H-tree, and the ECO's rerouting of the nets in the
+router's last markers), and that change was given with the requirements and the plan to
+one reviewer, who found G1 to G7. Each finding below has been fixed in the specification
+unless it is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -601,3 +604,80 @@ been fixed in the specification unless it is marked open.
      - Split on the slew measured on the placed net, and check that net.
      - The span is width plus height of the run's flops, 43.3 um for that run, so it is
        split. Run 12 split 40 runs; sign-off slew in ``runs/run12_route.rst``.
+   * - G1
+     - Six buffers from the trunk to each tap put the distribution at about 220 ps at SS
+       (reviewer's estimate from the library), twice the plan's 100 ps, and the latest
+       ``core_clk`` sink near 450 ps against 350 ps. The change removes the long
+       unbuffered nets but not the depth.
+     - serious
+     - Derive the distribution budget from the library first, and use a shallower tree
+       with more fanout per node (for example a root driving four quadrant drivers).
+     - open. In run 13's estimate the distribution takes 263.8 ps at the median ``core_clk``
+       sink, which arrives at 393.2 ps (SS, no derate). A shallower tree has not been
+       built.
+   * - G2
+     - The H-tree is drawn over the die's bounding box, but the die is an L, so the branch
+       points of the upper right quadrant fall in the notch, and others on macros.
+     - serious
+     - Build the distribution from the placed sinks, leave out empty regions, and check
+       that every node buffer stands on a legal site.
+     - Spans without sinks get no branch, and every node buffer is moved to the nearest
+       point off the notch and the macros before legalisation (``legal_point`` in the tree
+       script), so each tap still has six buffers above it. The inside corner's regions
+       share only the trunk and root with their neighbours across the first split, which
+       is open.
+   * - G3
+     - The ``cfg_clk`` tree is left as it is, while the plan wants it 0 to 40 ps after
+       ``core_clk`` and within 420 ps, which holds only while ``core_clk`` arrives by
+       about 380 ps.
+     - serious
+     - Derive the ``cfg_clk`` target from the new ``core_clk`` arrival and report the
+       difference at SS and FF.
+     - open. Run 13 puts the ``cfg_clk`` median 15.9 ps after ``core_clk`` at SS on the
+       estimate, but on global-route parasitics at FF the ``cfg_clk`` registers arrive
+       about 93 ps ahead of the ``core_clk`` registers that they feed, because the
+       ``core_clk`` distribution is mostly wire. The ECO mends those hold paths with
+       delay cells further up the data paths, where setup has room. The target is not
+       yet set at FF.
+   * - G4
+     - The padding is still sized on the placement estimate, the clock nets are not held
+       to the estimated layers, and BUFx2 padding balanced at SS is 10 to 15 ps off per
+       100 ps at FF.
+     - serious
+     - Hold the distribution to its layers under the rule, check the spread below each tap
+       on global-route parasitics and pad again, and check the spread at FF.
+     - open. On run 13's global-route parasitics at FF the ``core_clk`` tap outputs span
+       35 ps (run 12: up to 96 ps between the taps of one node). There is no second
+       padding pass yet.
+   * - G5
+     - The note does not say whether ``mac_clk`` gets the node buffers too, and reports
+       clock slew at FF only.
+     - minor
+     - State the domains and the ``mac_clk`` insertion, and report clock slew at every
+       corner and mode.
+     - Both domains are built by the same H-tree script and get node buffers at every
+       level. The sign-off clocks check reads clock slew at every corner in both modes
+       (run 13: one register clock pin over at TT).
+   * - G6
+     - Rerouting the nets of the last markers does not remove the cause (a line end 13 nm
+       from the notch's obstruction, at the same edge in runs 11 and 12), and rerouting a
+       clock net would drop its rule after the last timing repair.
+     - minor
+     - Find the cause at the notch edge, keep cells and line ends away from it, and
+       reroute signal nets only, before the final timing repair.
+     - Only signal nets are rerouted (clock nets only for Rect Only markers, as before),
+       in the ECO before its extraction. No cell stands within 0.4 um of the notch edge in
+       run 12, and the marked net runs along the edge past the notch corner. In run 13 the ECO's new route of that net brought
+       the marker back 4 um lower, so the cause stays open. A routing blockage in the
+       channel along the notch edge is next.
+   * - G7
+     - The ECO's shift rule was relaxed from room for one cell more than needed to the
+       cells' charge plus 10 ps, without a reason, which falls short at three cells under
+       the late derate.
+     - serious
+     - Keep the old rule until the tree change is measured.
+     - The rule stays for macro pins, where a delay cell took up to 122 ps at SS in
+       run 13. For register pins it is now the cells' charge plus the 10 ps setup margin,
+       on setup slack read after the functional cells went in. With the old rule the
+       ECO left two register D pins 12.1 and 8.5 ps short in shift at FF, with 100 and
+       96 ps of setup slack, where one cell takes 64 to 80 ps at SS.

@@ -150,10 +150,13 @@ export CLOCK_TRUNK_RC_LAYERS = M6 M5
 # distribution to one tap per region of a grid over the die's bounding box
 export CLOCK_REGION_COLUMNS = 8
 export CLOCK_REGION_ROWS = 4
-# a buffer for each branch at the H-tree's root and after its second branch, so that every
-# tap is three buffers from the trunk and no buffer drives more than one branch; a region
-# has one tap buffer for every part of this many gates, first stages and macro buffers
-export CLOCK_NODE_LEVELS = 0 2
+# a buffer for each branch at every level of the H-tree, so that every tap is six buffers
+# from the trunk and the last node buffer drives the taps of one region only. In run 12 only
+# the root and the second level had buffers, and node clock_node_core_clk_011 drove 24 tap
+# buffers of four regions (129.6 fF): on global-route parasitics at FF its taps arrived 50
+# to 146 ps after it, against the placement estimate that set the padding. A region has one
+# tap buffer for every part of this many gates, first stages and macro buffers.
+export CLOCK_NODE_LEVELS = 0 1 2 3 4
 export CLOCK_TAP_FANOUT = 24
 export CLOCK_NODE_BUFFER = BUFx24_ASAP7_75t_L
 export CLOCK_TAP_BUFFER = BUFx24_ASAP7_75t_L
@@ -234,9 +237,13 @@ export DETAILED_ROUTE_ITERATIONS = 20
 # after the second. In run 12 the ECO mended hold (-56.5 to -22.5 ps) but rerouted 3,346
 # nets, 40 of which grew by more than 10 fF, and setup fell from +2.6 to -226.9 ps. With the
 # unchanged cells locked through the legalisation, a trial on the same route rerouted 977
-# nets and ended at setup -13.1 ps and hold -24.1 ps, so the routed database still goes on
-# unrepaired.
-export ECO_REPAIR = 0
+# nets and ended at setup -13.1 ps and hold -24.1 ps. Run 13's global route left 24
+# endpoints short (cfg_clk age limit to the scheduler's expired flags, template bank write
+# data) with too little setup slack at their own pins but 630 ps or more further up their
+# paths, where the ECO now puts their delay cells. A result that loses setup is dropped.
+export ECO_REPAIR = 1
+# parts of the test enable root's loads, each behind a buffer of its own
+export TEST_ENABLE_ROOT_PARTS = 4
 export ECO_HOLD_ROUNDS = 4
 # a delay cell's delay at FF, for the endpoints short of hold in shift, which the
 # functional session cannot time again

@@ -40,6 +40,71 @@ proc mend_antennas {} {
   global_connect
 }
 
+# A short endpoint gets its delay cell at the input pin of its shortest path with the most
+# setup slack, if that leaves room. On run 13's global route the 24 short endpoints (the
+# scheduler's expired flags, from the cfg_clk age limit, and a template bank's write data)
+# had 57 to 98 ps at their own pins but each a pin with 630 ps or more further up. Paths
+# are read whole before any slack query, which would free them.
+proc mend_hold_upstream {rounds margin} {
+  set hold_cell [get_lib_cells */$::env(HOLD_CELL)]
+  unset_dont_use $hold_cell
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max [expr {$margin - 1e-12}]] {
+      set names {}
+      foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        if {[get_property $pin direction] eq "input" && [string first / $name] >= 0} {
+          lappend names $name
+        }
+      }
+      lappend paths [list [get_full_name [get_property $path endpoint]] $names]
+    }
+    puts "mend_hold_upstream round $round: [llength $paths] endpoints"
+    set chosen [dict create]
+    foreach entry $paths {
+      lassign $entry endpoint names
+      set best ""
+      set best_slack ""
+      foreach name $names {
+        set slack [get_property [get_pins $name] slack_max]
+        if {$slack ne "" && ($best eq "" || $slack > $best_slack)} {
+          set best $name
+          set best_slack $slack
+        }
+      }
+      if {$best eq "" || $best_slack < $::env(HOLD_SETUP_ROOM)} {
+        puts "mend_hold_upstream: $endpoint left short, best setup slack $best_slack"
+        continue
+      }
+      dict set chosen $best $endpoint
+    }
+    if {[dict size $chosen] == 0} {
+      break
+    }
+    set count 0
+    dict for {name endpoint} $chosen {
+      set pin [get_pins $name]
+      insert_buffer -buffer_cell $::env(HOLD_CELL) -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins $pin -buffer_name hold_mend_3${round}_$count -net_name hold_mend_3${round}_$count
+      incr count
+    }
+    puts "mend_hold_upstream round $round: $count delay cells"
+  }
+  set_dont_use $hold_cell
+}
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [microns $x] [microns $y]]
+}
+
 # parasitics of the routed database, extracted in a session of its own
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
@@ -47,10 +112,12 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# clock nets with Rect Only markers
+# nets in the markers that the route left
 # The router could not draw the joins of the double-width rule on M5 within the layer's
 # rectangle-only rule (run 10: 64 markers on 15 trunk, H-tree and tap nets, unchanged
-# over its last passes). Those nets lose the rule and are routed again at default width.
+# over its last passes). Those nets lose the rule. Every signal net in a marker is routed
+# again, as runs 11 and 12 each ended with one M2 line end too close to the notch.
+set marker_nets [dict create]
 set rect_nets [dict create]
 set file [open $reports/route_drc.rpt]
 set type ""
@@ -58,16 +125,25 @@ foreach line [split [read $file] \n] {
   if {[regexp {^violation type: (.*)$} $line -> type]} {
     continue
   }
-  if {$type eq "Rect Only" && [regexp {srcs: net:(\S+)} $line -> name]} {
+  if {![regexp {^\s*srcs:} $line]} {
+    continue
+  }
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "no net $name from the route's DRC report"
     }
-    dict set rect_nets $name $net
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" && $type ne "Rect Only"} {
+      continue
+    }
+    dict set marker_nets $name $net
+    if {$type eq "Rect Only"} {
+      dict set rect_nets $name $net
+    }
   }
 }
 close $file
-puts "eco: [dict size $rect_nets] clock nets with Rect Only markers"
+puts "eco: [dict size $marker_nets] nets in markers, [dict size $rect_nets] with Rect Only markers"
 
 # endpoints short of hold in shift, from a session of that mode
 set shift_short {}
@@ -83,7 +159,9 @@ puts "eco: [llength $shift_short] endpoints short of hold in shift"
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup >= 0 && $hold >= 0 && [dict size $rect_nets] == 0 && [llength $shift_short] == 0 || !$::env(ECO_REPAIR)} {
+set setup_before $setup
+set repair [expr {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0 || [llength $shift_short] > 0)}]
+if {!$repair && [dict size $marker_nets] == 0} {
   puts "eco: no repair, setup $setup, hold $hold, repair enabled $::env(ECO_REPAIR)"
   # extraction dropped the router's patches, so the routed database goes on as it was read
   file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
@@ -107,8 +185,8 @@ dict for {name net} $rect_nets {
 }
 remove_fillers
 set started [clock seconds]
-if {[catch {
-  global_route -start_incremental
+global_route -start_incremental
+if {$repair && [catch {
   # delay cells stay as they are through the setup repair
   set hold_cells {}
   foreach inst [$block getInsts] {
@@ -126,31 +204,53 @@ if {[catch {
   foreach inst $hold_cells {
     $inst setDoNotTouch 0
   }
-  # Hold repair with incremental routing took seconds a cell at global route, so the short
-  # endpoints get delay cells straight in front of their pins, a round at a time. The
-  # margin covers the typical corner, which the session does not load.
-  # functional setup slack of the shift-short pins, before any delay cell goes in
+  # Each short endpoint gets a delay cell at the input pin of its shortest path with the
+  # most setup slack. In run 13 cells straight in front of a template bank's pins took 94 to
+  # 122 ps at SS, more than the room asked for, and setup ended 10.7 ps short. The margin
+  # covers the typical corner, which the session does not load.
+  # The shift-short pins' shortfall is taken as reduced by what the functional cells gained
+  # on the same data path, and their setup slack is read after those cells went in. In run
+  # 13 a bank's address pin took a cell in each mode on a slack read before both and ended
+  # 17.6 ps short of setup.
+  set hold_before [dict create]
+  foreach entry $shift_short {
+    set name [lindex $entry 0]
+    dict set hold_before $name [get_property [get_pins $name] slack_min]
+  }
+  mend_hold_upstream $::env(ECO_HOLD_ROUNDS) $::env(HOLD_MARGIN)
   set shift_entries {}
   foreach entry $shift_short {
     lassign $entry name slack
     set pin [get_pins $name]
+    set now [get_property $pin slack_min]
+    set was [dict get $hold_before $name]
+    if {[string is double -strict $now] && [string is double -strict $was] && $now < 1e6 && $was < 1e6} {
+      set slack [expr {$slack + max($now - $was, 0.0)}]
+    }
+    if {$slack >= $::env(HOLD_MARGIN)} {
+      continue
+    }
     lappend shift_entries [list $name $slack [get_property $pin slack_max]]
   }
-  mend_hold $::env(ECO_HOLD_ROUNDS) $::env(HOLD_MARGIN)
   # Each shift-short endpoint gets as many delay cells as its shortfall asks for at the
   # fast corner, where one is about ECO_SHIFT_CELL_DELAY, if its functional setup slack
-  # leaves room for one more than that.
+  # leaves room for them and the setup margin. A macro pin needs room for one cell more,
+  # because a delay cell driving one took up to 122 ps at SS in run 13.
   set hold_cell [get_lib_cells */$::env(HOLD_CELL)]
   unset_dont_use $hold_cell
   set shift_cells 0
   foreach entry $shift_entries {
     lassign $entry name slack setup
+    set pin [get_pins $name]
     set count [expr {int(ceil(($::env(HOLD_MARGIN) - $slack) / $::env(ECO_SHIFT_CELL_DELAY)))}]
-    if {$setup ne "" && $setup < $::env(HOLD_SETUP_ROOM) * ($count + 1)} {
+    set room [expr {$::env(HOLD_SETUP_ROOM) * $count + $::env(SETUP_MARGIN)}]
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      set room [expr {$::env(HOLD_SETUP_ROOM) * ($count + 1)}]
+    }
+    if {$setup ne "" && $setup < $room} {
       puts "eco: $name left short in shift ($slack ps), setup slack $setup"
       continue
     }
-    set pin [get_pins $name]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $::env(HOLD_CELL) -net [get_full_name [get_nets -of_objects $pin]] \
         -load_pins $pin -buffer_name hold_mend_2${i}_$shift_cells -net_name hold_mend_2${i}_$shift_cells
@@ -159,6 +259,42 @@ if {[catch {
   }
   set_dont_use $hold_cell
   puts "eco: $shift_cells shift-short endpoints given delay cells"
+
+  # test enable root
+  # The root buffer drives the first level of the test enable tree across the die, and in
+  # run 13 eleven of those buffers' inputs had up to 424 ps of slew at SS, which repair
+  # passes by because the net is constant under case analysis. Its loads are split by
+  # place into parts, each behind a buffer of the root's kind at the part's centre.
+  set parts [list [lmap iterm [[$block findNet test_en] getITerms] {
+    expr {[$iterm isInputSignal] ? [list [iterm_name $iterm] {*}[iterm_xy $iterm]] : [continue]}
+  }]]
+  while {[llength $parts] < $::env(TEST_ENABLE_ROOT_PARTS)} {
+    set halves {}
+    foreach part $parts {
+      set xs [lmap load $part {lindex $load 1}]
+      set ys [lmap load $part {lindex $load 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set part [lsort -real -index $axis $part]
+      set half [expr {[llength $part] / 2}]
+      lappend halves [lrange $part 0 [expr {$half - 1}]] [lrange $part $half end]
+    }
+    set parts $halves
+  }
+  set index 0
+  foreach part $parts {
+    if {[llength $part] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+    set pins [get_pins [lmap load $part {lindex $load 0}]]
+    insert_buffer -buffer_cell $::env(TEST_ENABLE_ROOT_BUFFER) \
+      -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins \
+      -location [list $x $y] -buffer_name test_enable_root_part[incr index] \
+      -net_name test_enable_root_part$index
+  }
+  puts "eco: test enable root split into $index parts"
   # Only new and resized cells move. In run 12 the legalisation moved neighbours too, and
   # the new route of their nets took 40 long nets more than 10 fF higher.
   set locked {}
@@ -198,7 +334,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $rect_nets {
+dict for {name net} $marker_nets {
   dict set touched $name $net
 }
 puts "eco: rerouting [dict size $touched] nets"
@@ -259,3 +395,13 @@ save_stage
 extract
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# The ECO's new route can cost setup on nets that it did not mean to change (run 12: 40
+# long nets), so a result that misses setup by more than the routed database did is
+# dropped.
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_after < 0 && $setup_after < $setup_before} {
+  file copy -force $::env(STAGE_OUT) [file rootname $::env(STAGE_OUT)]_dropped.odb
+  puts "eco: setup $setup_after after the ECO against $setup_before before, the routed database goes on unrepaired"
+  file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
+}

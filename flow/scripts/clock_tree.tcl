@@ -41,6 +41,16 @@ proc legal_point {x y} {
   return [list $x $y]
 }
 
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # a cell centred on a point in microns, its input on a net; returns the output net
 proc clock_cell {name master_name x y input_net {input A} {output Y}} {
   set master [[ord::get_db] findMaster $master_name]
@@ -184,6 +194,9 @@ proc percentile {values fraction} {
 
 # points {key x y} split in halves across their longer spread until no part holds more
 # than limit, nor spans more than span um in width and height together
+# A part with a span limit is also split while its centre lies on a macro. In run 12 two
+# groups had registers on both sides of a template bank, their clones went to the bank's
+# edge 24 um from some registers, and those registers had 64 and 88 ps of clock slew at TT.
 proc split_points {points limit {span 1e9}} {
   if {[llength $points] <= 1} {
     return [list $points]
@@ -192,7 +205,8 @@ proc split_points {points limit {span 1e9}} {
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $points] <= $limit && $width + $height <= $span} {
+  if {[llength $points] <= $limit && $width + $height <= $span
+      && ($span >= 1e9 || ![on_macro [mean $xs] [mean $ys]])} {
     return [list $points]
   }
   set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
