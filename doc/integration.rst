@@ -9,10 +9,10 @@ specified in the interface specification, and the reasons for the figures in
 the specification.
 
 The block is not signed off. Figures from the layout name the run that made
-them (see the run records). Run 12 is the latest routed layout, judged by a
+them (see the run records). Run 13 is the latest routed layout, judged by a
 whole sign-off run. Its timing, power and clock figures use extracted
 parasitics but rest on SRAM models with only a typical view, so they are
-estimates. Runs 11 and 12 were built from the RTL with its three changes since freeze
+estimates. Runs 11 to 13 were built from the RTL with its three changes since freeze
 (``cfg_phase`` from its own toggle flop, the power-up release of the divider,
 and the header class registered at P1).
 
@@ -62,13 +62,13 @@ a port.
 
 The top balances each clock to the mean arrival of that clock at the block's
 registers, because every port budget below counts from that mean. The
-following means come from ``make views`` on run 12's routed database with its
+following means come from ``make views`` on run 13's routed database with its
 extracted parasitics, one corner loaded at a time, and include the delay of the
 ``BUFx4_ASAP7_75t_L`` that the block's SDC puts in front of each clock pin. They
 are estimates, and the ``core_clk`` and ``mac_clk`` figures at SS are over the
 specification's limits.
 
-.. list-table:: Mean clock arrival at the block's registers (run 12, estimate)
+.. list-table:: Mean clock arrival at the block's registers (run 13, estimate)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -77,31 +77,31 @@ specification's limits.
      - TT
      - FF
    * - ``core_clk``
-     - 433 ps
-     - 354 ps
-     - 309 ps
+     - 430 ps
+     - 347 ps
+     - 298 ps
    * - ``mac_clk``
-     - 391 ps
-     - 318 ps
-     - 275 ps
+     - 444 ps
+     - 361 ps
+     - 313 ps
    * - ``cfg_clk``, as the views' timing reports give it
-     - 394 ps
-     - 292 ps
-     - 234 ps
+     - 391 ps
+     - 290 ps
+     - 232 ps
    * - ``scan_clk``, shift mode
-     - 463 ps
-     - 370 ps
-     - 315 ps
+     - 462 ps
+     - 365 ps
+     - 308 ps
 
-In run 12 the arrivals at SS without derates, over every register and SRAM
-clock pin, spread from 395.4 to 505.1 ps for ``core_clk``, from 380.7 to 442.2
-ps for ``mac_clk`` and from 379.7 to 412.8 ps for ``cfg_clk``, measured from the
-``core_clk`` pin through the divider by the project's clock script. In run 11
-the ``cfg_clk`` mean of the views' reports was below that script's range, and the
-difference was not traced. The skew limit is 80 ps in each domain. The
-``core_clk`` tree misses it and the 350 ps insertion limit, and the ``mac_clk`` tree
-misses the insertion limit. ``make views`` writes the means of the final layout at every corner
-into its timing reports (section Hand-off views).
+In run 13 the arrivals at SS without derates, over every register and SRAM
+clock pin, spread from 417.4 to 491.3 ps for ``core_clk``, from 433.6 to 501.6
+ps for ``mac_clk`` and from 376.4 to 409.1 ps for ``cfg_clk``, measured from the
+``core_clk`` pin through the divider by the project's clock script. At FF they
+spread from 286.3 to 347.7, 298.7 to 353.0 and 214.0 to 243.3 ps. The skew limit
+is 80 ps in each domain, which every domain meets (73.9 ps for ``core_clk`` at SS).
+The ``core_clk`` and ``mac_clk`` trees miss the 350 ps insertion limit at SS and TT.
+``make views`` writes the means of the final layout at every corner into its timing
+reports (section Hand-off views).
 
 
 AXI4-Lite master and ``cfg_phase``
@@ -396,47 +396,47 @@ insertion. The top reads its hold against the block from the model of the
 fast corner, whose clock-to-output is the fast one because only that corner
 was loaded when it was written.
 
-``make views`` was run on run 12's routed database. Its worst ``func`` hold
-slacks and its SS setup slack are those of the sign-off run: setup +2.6 ps at SS,
-and hold -6.1 ps at SS, -32.4 ps at TT and -49.9 ps at FF. In ``shift`` the
-hand-off SDC gives hold +18.5, -27.4 and -61.4 ps. It holds ``scan_en`` at 1, under
-which OpenSTA does not time the scan flops' D inputs, so the sign-off run's shift
-misses (89 endpoints at FF) are more than the hand-off SDC shows (23).
+``make views`` was run on run 13's routed database. Its worst ``func`` hold
+slacks and its SS setup slack are those of the sign-off run: setup +15.6 ps at SS,
+and hold +16.0 ps at SS, +9.6 ps at TT and +2.6 ps at FF. In ``shift`` the
+hand-off SDC gives hold +21.3, +10.6 and +2.5 ps. It holds ``scan_en`` at 1, under
+which OpenSTA does not time the scan flops' D inputs, so its shift figures can read
+higher than the sign-off run's (+16.5, +10.3 and +2.5 ps).
 
 
 Sign-off status
 ===============
 
-Nothing is signed off. Run 12's whole sign-off run passed 23 checks, the RTL
-check among them, and its DRC passed as well. The open checks and their figures
-are below.
+Nothing is signed off. Run 13's whole sign-off run passed 25 checks, setup and
+hold among them, and failed the static IR drop on VDD. The open checks and their
+figures are below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - state (run 12)
+     - state (run 13)
    * - function: bench, mutants, coverage, RTL check, equivalence, crossings,
        gate-level simulation
      - pass
    * - setup at SS, TT and FF, both modes
-     - met (+2.6 ps at SS in ``func``)
+     - met (+15.6 ps at SS in ``func``)
    * - hold at SS, TT and FF, both modes
-     - ``func`` -6.1, -32.4 and -49.9 ps; ``shift`` -6.1, -32.4 and -61.4 ps, on the
-       same endpoints between taps of one H-tree node. Nothing was repaired after
-       routing.
+     - met (``func`` +16.0, +9.6 and +2.6 ps; ``shift`` +16.5, +10.3 and +2.5 ps),
+       with delay cells put in by the ECO after routing
    * - clock insertion delay, skew and slew
-     - over the limits (``core_clk`` up to 505.1 ps, skew 109.7 ps at SS; clock
-       slew 88.0 ps at TT on 2 pins)
+     - over the limits (insertion at SS in the table above and in the run record;
+       clock slew 62.5 ps at TT on 1 pin)
    * - slew, capacitance, port buffers
-     - 5 tap buffer inputs at 325.4 ps of slew at FF, against 320 ps; the rest pass
+     - pass
    * - hold-buffer area, SLVT share
-     - 8.28% of cell area, 1.11% of cells
+     - 4.62% of cell area, 0.68% of cells
    * - routing, DRC, LVS, antennas
-     - one router marker on M2. DRC and LVS are clean. The kit has no antenna
-       rules.
+     - one router marker on M2 at the notch edge. DRC and LVS are clean. The kit
+       has no antenna rules.
    * - static IR drop
-     - 1.87% on VDD and 1.52% on VSS against 2% (estimate)
+     - 3.06% on VDD, in the row above the descriptor banks, and 1.52% on VSS,
+       against 2% (estimate)
    * - hand-off views
-     - ``make views`` built every view from run 12
+     - ``make views`` built every view from run 13

@@ -145,4 +145,109 @@ split the test enable root's 16 loads over four BUFx12f, and rerouted 1,962 nets
 line end of ``u_pipeline/_00645_`` against the notch, now at (171.815, 115.902), so
 routing the net again does not remove it (design review G6).
 
-RUN13_SIGNOFF
+Sign-off
+--------
+
+``SIGNOFF_ARGS=--record make signoff`` ran at commit 940f683 on this layout, after a probe
+of the checks slack and electrical on the ECO's fifth result had passed both (their
+pending rows were then removed). ``signoff run`` ended::
+
+    SIGNOFF FAIL alphorn_rsc (not signed off): 25 passed; failed: ir; open: routing, clocks;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack (ps) by mode and corner, every endpoint met::
+
+    mode   corner   setup          hold
+    func   SS       +15.6          +16.0
+    func   TT       +114.0         +9.6
+    func   FF       +128.6         +2.6
+    shift  SS       +868.8         +16.5
+    shift  TT       +893.6         +10.3
+    shift  FF       +905.8         +2.5
+
+The worst setup path at SS is still the emit buffer's read select (``eg_desc_entry[0]``
+to ``m_axis_tdata[47]``), and the TT and FF figures are output ports. Slew and
+capacitance pass at every corner (worst 313.9 ps at SS), with every port buffered.
+Clock slew is over on 1 of 21,414 pins at TT (62.5 ps at
+``u_header_fifo/entry_data[2437]``, the latest ``mac_clk`` sink). LVS, equivalence, the
+RTL check (21,352 of 21,472 registers proved, no difference in 64 random runs),
+gate-level simulation, crossings, DRC and power (124.7 mW, estimate) pass.
+
+The static IR drop check failed on VDD::
+
+    fail drop/VDD: 3.0557 % (at most 2), 21.4 mV at clock_node_core_clk_10110 (239.76, 65.61)
+
+All 48 instances below 686 mV stand in one row, the first above the descriptor banks
+(y 65.61 um, x 228 to 253 um), where two of the new node buffers were placed
+(``clock_node_core_clk_10110`` and ``clock_node_mac_clk_10011``, both BUFx24). VSS is at
+1.52%. Run 12, without node buffers at that level, had 1.87% on VDD. The check had no
+pending row, so the verdict is FAIL. The row was added after the run, and ``signoff run
+--only ir`` then gave SIGNOFF PARTIAL with ir open on its row.
+
+Own scripts (nominal, extracted)::
+
+    domain    corner mode    sinks    min ps    max ps  skew ps insertion
+    core_clk  SS  func    17216     417.4     491.3     73.9     491.3   FAIL
+    cfg_clk   SS  func      152     376.4     409.1     32.7     409.1   pass
+    mac_clk   SS  func     4059     433.6     501.6     68.0     501.6   FAIL
+    core_clk  FF  func    17216     286.3     347.7     61.4     347.7   pass
+    mac_clk   FF  func     4059     298.7     353.0     54.3     353.0   FAIL
+    scan_clk  FF  shift   21428      81.1     396.1    315.0     396.1   FAIL
+
+    SLVT cells (606 of 89445)                 0.68%        25% pass
+    hold buffer area (6760 cells)             4.62%        10% pass
+    macro 0.16%, shift 2.67%, divided 0.16%, other 1.63%
+    utilization over the die L               57.50%        68% pass
+
+Skew is now within 80 ps in every domain at every corner (run 12: 109.7 ps for
+``core_clk`` at SS), but ``core_clk`` and ``mac_clk`` arrive later than the 350 ps limit
+at SS and TT. The ``scan_clk`` rows still take the divider flop as their earliest sink
+and count the ``mac_clk`` shift lag, a weakness of the script that is listed and not
+fixed. Scan shift passes (16 chains, 2,930 shifts), and so does the four-state reset
+check. Cell area is 14,918.7 um2 (run 12: 15,684.8), and the die 54,663.6 um2.
+
+.. image:: run13_layout.png
+   :width: 480
+
+Before and after
+----------------
+
+=================================== ===================== =====================
+figure                              run 12                run 13
+=================================== ===================== =====================
+setup, func SS                      +2.6 ps               +15.6 ps
+hold, func SS/TT/FF                 -6.1/-32.4/-49.9      +16.0/+9.6/+2.6
+hold, shift SS/TT/FF                -6.1/-32.4/-61.4      +16.5/+10.3/+2.5
+hold-buffer area                    8.28% (12,733)        4.62% (6,760)
+SLVT share                          1.11%                 0.68%
+overflow at global route            0                     0
+router violations                   1                     1
+DRC markers                         0                     0
+clock slew pins over at TT          2                     1
+electrical slew pins over           5 at FF               0
+core_clk insertion / skew, SS       505.1 / 109.7 ps      491.3 / 73.9 ps
+mac_clk insertion / skew, SS        442.2 / 61.5 ps       501.6 / 68.0 ps
+cfg_clk insertion / skew, SS        412.8 / 33.1 ps       409.1 / 32.7 ps
+static IR drop, VDD / VSS           1.87% / 1.52%         3.06% / 1.52%
+cell area                           15,684.8 um2          14,918.7 um2
+power (estimate)                    128.5 mW              124.7 mW
+detailed route time                 3,906 s               2,485 s
+=================================== ===================== =====================
+
+What this run leaves open
+-------------------------
+
+- Static IR drop of 3.06% on VDD in the row above the descriptor banks, where two node
+  buffers stand. Node buffers should keep clear of the rows next to the macros, or that
+  row needs a stronger supply.
+- The router marker at the notch: the ECO's new route does not remove it. A routing
+  blockage in the channel between the rows' ends and the notch is next.
+- ``core_clk`` and ``mac_clk`` insertion over 350 ps at SS (design review G1). The root
+  node's net took 118.8 ps at SS on the extracted route against about 45 ps estimated,
+  which has not been traced.
+- One register clock pin over 60 ps of clock slew at TT.
+- The ``cfg_clk`` registers arrive about 93 ps ahead of the ``core_clk`` registers at FF;
+  the ECO's delay cells up the data paths cover the hold misses that follow (design
+  review G3).
+- The tree is still padded on the placement estimate (design review G4), and the hold
+  cells up the path are put in only by the ECO, not yet at global routing.
