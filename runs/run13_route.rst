@@ -32,9 +32,13 @@ setting                         run 13
 register groups                 also split while their centre lies on a macro
 ECO, marker nets                every signal net in the route's last markers is
                                 routed again
-ECO, hold                       an endpoint without setup room at its pin gets its
-                                delay cell at the input pin of its shortest path
-                                with the most setup slack (new)
+ECO, hold                       every short endpoint gets its delay cell at the
+                                input pin of its shortest path with the most setup
+                                slack (was: in front of its own pin)
+ECO, shift list                 shortfall reduced by the functional cells' gain,
+                                setup slack read after them; register pins need the
+                                cells' charge plus 10 ps, macro pins one cell more
+ECO, test enable root           its loads split over four BUFx12f
 ECO, guard                      a result that misses setup where the routed database
                                 met it is dropped
 ``ECO_REPAIR``                  1 (was 0)
@@ -139,7 +143,8 @@ result (slack, clocks, electrical and routing alone) left two shift-mode endpoin
 setup slack against the 160 ps asked of them) and 11 test enable buffer inputs over the
 slew limit (424 ps at SS), which the fifth try answers.
 
-The fifth try put in 415 delay cells up the paths in four rounds and 20 shift-mode cells,
+The fifth try put in 415 delay cells up the paths in four rounds, gave 20 shift-short
+endpoints their cells,
 split the test enable root's 16 loads over four BUFx12f, and rerouted 1,962 nets
 (violations 5,824, 291, 182, 6, 5, then 1) in 1,752 s. The one marker is still the
 line end of ``u_pipeline/_00645_`` against the notch, now at (171.815, 115.902), so
