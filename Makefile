@@ -29,7 +29,7 @@ COMMON = design files|macros|corners
 run_tcl = env STAGE_IN=$(1) STAGE_OUT=$(2) SDC=$(SDC) BUILD=$(BUILD) \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
 
-.PHONY: all synth floorplan macros pins pdn scan place stitch report check cts grt grt_shift grt_repair route eco_spef eco_shift eco final gds views ci signoff \
+.PHONY: all synth floorplan macros pins pdn scan place stitch report check cts prewire grt grt_shift grt_repair route eco_spef eco_shift eco final gds views ci signoff \
   model xcheck clean_flow
 
 all: report
@@ -90,21 +90,29 @@ cts: stitch
 	  flow/scripts/hold_causes.tcl flow/scripts/shapes.tcl flow/scripts/layout_png.py -- \
 	  $(call run_tcl,$(BUILD)/8_stitch.odb,$(BUILD)/9_cts.odb,flow/cts.tcl)
 
-grt: cts
+prewire: cts
+	$(STAGE) prewire $(BUILD)/9_prewire.odb "$(call config_blocks,$(COMMON)|clock tree|routing)" \
+	  $(BUILD)/9_cts.odb $(SDC) flow/flow.sdc flow/prewire.tcl flow/scripts/open.tcl \
+	  flow/scripts/wire_type.tcl -- \
+	  $(call run_tcl,$(BUILD)/9_cts.odb,$(BUILD)/9_prewire.odb,flow/prewire.tcl)
+
+grt: prewire
 	$(STAGE) grt $(BUILD)/10_grt.odb "$(call config_blocks,$(COMMON)|clock tree|hold|routing)" \
-	  $(BUILD)/9_cts.odb $(SDC) flow/flow.sdc flow/global_route.tcl flow/scripts/open.tcl \
-	  flow/scripts/mend_hold.tcl -- \
-	  $(call run_tcl,$(BUILD)/9_cts.odb,$(BUILD)/10_grt.odb,flow/global_route.tcl)
+	  $(BUILD)/9_prewire.odb $(BUILD)/9_prewire.spef $(SDC) flow/flow.sdc flow/global_route.tcl \
+	  flow/scripts/open.tcl flow/scripts/mend_hold.tcl flow/scripts/global_parasitics.tcl -- \
+	  $(call run_tcl,$(BUILD)/9_prewire.odb,$(BUILD)/10_grt.odb,flow/global_route.tcl)
 
 grt_shift: grt
 	$(STAGE) grt_shift $(BUILD)/10_grt_shift.odb "$(call config_blocks,$(COMMON)|clock tree|hold|routing)" \
-	  $(BUILD)/10_grt.odb $(BUILD)/10_grt_func_setup.txt constraints/shift.sdc flow/global_route_shift.tcl \
-	  flow/scripts/open.tcl flow/scripts/mend_hold.tcl -- \
+	  $(BUILD)/10_grt.odb $(BUILD)/10_grt_func_setup.txt $(BUILD)/9_prewire.spef constraints/shift.sdc \
+	  flow/global_route_shift.tcl flow/scripts/open.tcl flow/scripts/mend_hold.tcl \
+	  flow/scripts/global_parasitics.tcl -- \
 	  $(call run_tcl,$(BUILD)/10_grt.odb,$(BUILD)/10_grt_shift.odb,flow/global_route_shift.tcl)
 
 grt_repair: grt_shift
 	$(STAGE) grt_repair $(BUILD)/10_grt_repair.odb "$(call config_blocks,$(COMMON)|clock tree|hold|routing)" \
-	  $(BUILD)/10_grt_shift.odb $(SDC) flow/flow.sdc flow/global_route_repair.tcl flow/scripts/open.tcl -- \
+	  $(BUILD)/10_grt_shift.odb $(BUILD)/9_prewire.spef $(SDC) flow/flow.sdc flow/global_route_repair.tcl \
+	  flow/scripts/open.tcl flow/scripts/global_parasitics.tcl -- \
 	  $(call run_tcl,$(BUILD)/10_grt_shift.odb,$(BUILD)/10_grt_repair.odb,flow/global_route_repair.tcl)
 
 route: grt_repair
@@ -132,7 +140,7 @@ eco: eco_shift
 
 final: eco
 	$(STAGE) final $(FINAL)/final.odb "$(call config_blocks,$(COMMON))" \
-	  $(BUILD)/12_eco.odb flow/final.tcl flow/scripts/open.tcl -- \
+	  $(BUILD)/12_eco.odb flow/final.tcl flow/scripts/open.tcl flow/scripts/wire_type.tcl -- \
 	  $(call run_tcl,$(BUILD)/12_eco.odb,$(FINAL)/final.odb,flow/final.tcl)
 	cp $(BUILD)/1_2_yosys.v $(FINAL)/synth.v
 

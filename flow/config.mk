@@ -124,10 +124,10 @@ export CTS_RC_LAYER = M5
 # scan_clk fans out to three muxes and gets a port buffer; core_clk and mac_clk drive
 # their muxes beside the pins directly, which saves a 17 ps stage
 export CLOCK_PORTS = scan_clk
-export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_MUXES = u_core_clk_mux u_mac_clk_mux u_cfg_clk_mux
-export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 # the clock gates' test enable and the scan enable chain nets, buffered in groups
 export TEST_ENABLE_FANOUT = 16
 export TEST_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
@@ -137,7 +137,7 @@ export TEST_ENABLE_REPEAT = 50
 # a scan enable run whose flops spread wider than this in um gets a buffer for each part
 export SCAN_ENABLE_SPAN = 30
 export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_L
-export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export DIVIDER_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # the tree stage shares the machine with routing runs
 export CTS_CORES = 3
@@ -149,25 +149,30 @@ export CLOCK_TRUNK_SPACING = 200
 # M5.AUX.3 (no bends) 43 times, and run 11's double width on M6 and M7 broke M6.W.3 and
 # M7.W.3 46 times, so the rule doubles the spacing on M6 and M7 at the minimum width.
 export CLOCK_NDR_LAYERS = M6 M7
-# The estimate charges every clock wire at CTS_RC_LAYER. Trunk and H-tree nets are
-# estimated on M6 for horizontal and M5 for vertical runs, where run 11 routed them
-# (M6 3,521 um, M5 4,275 um, M7 none).
+# The estimate charges every clock wire at CTS_RC_LAYER. Trunks and the root buffers' nets
+# are held to M6 and M7 and estimated there; branch nets are estimated on M6 for horizontal
+# and M5 for vertical runs, where run 11 routed its H-tree (M6 3,521 um, M5 4,275 um).
+export CLOCK_UPPER_RC_LAYERS = M6 M7
+# the nets held to M6 and M7, by the name of their driver
+export CLOCK_UPPER_DRIVERS = ^u_(core|mac)_clk_mux_trunk(_[0-9]+)?$$|^clock_node_.*_r[0-9]+$$
 export CLOCK_TRUNK_RC_LAYERS = M6 M5
-# distribution to one tap per region of a grid over the die's bounding box
-export CLOCK_REGION_COLUMNS = 8
-export CLOCK_REGION_ROWS = 4
-# a buffer for each branch at every level of the H-tree, so that every tap is six buffers
-# from the trunk and the last node buffer drives the taps of one region only. In run 12 only
-# the root and the second level had buffers, and node clock_node_core_clk_011 drove 24 tap
-# buffers of four regions (129.6 fF): on global-route parasitics at FF its taps arrived 50
-# to 146 ps after it, against the placement estimate that set the padding. A region has one
-# tap buffer for every part of this many gates, first stages and macro buffers.
-export CLOCK_NODE_LEVELS = 0 1 2 3 4
+# Three buffered levels below the trunk: root buffers side by side at the distribution
+# point, branch drivers, and taps that drive the gate clones, first stages and macro
+# buffers. Run 14's H-tree put six buffers (five node levels and the tap) below the trunk,
+# and its latest core_clk sink spent 267 ps there against the 165 ps that this budget
+# gives. A BUFx24 input is 2.3 fF, so each stage is loaded mostly by its wire, and the
+# root buffers' inputs at the trunk's end are kept few: with a root buffer for every two
+# branch drivers, the first tree had 36 of them there (85 fF behind 2 kohm of trunk).
+export CLOCK_ROOT_FANOUT = 9
+export CLOCK_BRANCH_FANOUT = 4
 export CLOCK_TAP_FANOUT = 24
-export CLOCK_NODE_BUFFER = BUFx24_ASAP7_75t_L
-export CLOCK_TAP_BUFFER = BUFx24_ASAP7_75t_L
-# a region with fewer sinks joins the nearest tap
-export CLOCK_TAP_MIN = 32
+# a part is split further while it spans more than this in width and height together, in um
+export CLOCK_BRANCH_SPAN = 200
+export CLOCK_TAP_SPAN = 80
+# SLVT for the few distribution buffers and the gate clones, each about 8 ps faster at SS
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_BRANCH_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_TAP_BUFFER = BUFx24_ASAP7_75t_SL
 # registers behind one clone of a gate or one first stage, which drives them directly;
 # the tree builder is not used
 export CLOCK_GROUP_SINKS = 16
@@ -183,10 +188,14 @@ export CLOCK_PAD_BUFFER = BUFx2_ASAP7_75t_L
 export CLOCK_PAD_DELAY = 20
 export CLOCK_PAD_PERCENTILE = 0.9
 export CLOCK_PAD_PASSES = 3
-# cfg_clk registers this much after the median core_clk register
-export CFG_CLOCK_LAG = 20
-# mac_clk registers this much after the median core_clk register in shift mode
-export MAC_SHIFT_LAG = 40
+# cfg_clk registers this much after the median core_clk register, at SS on the estimate.
+# The core_clk trunk and root nets are wire, which does not speed up at FF, while the
+# divider's path is cells, so the lag shrinks by about 35 ps from SS to FF; at 20 ps the
+# cfg_clk registers would lead at FF.
+export CFG_CLOCK_LAG = 35
+# mac_clk registers this much after the median core_clk register in shift mode, where
+# all three domains are one scan_clk and share its 80 ps of skew
+export MAC_SHIFT_LAG = 20
 export DIVIDER_FLOP = u_cfg_divider/state$$_SDFF_PP0_
 export DIVIDER_BUFFER = u_cfg_divider/u_buffer
 # timing repair after the tree, before routing
@@ -214,6 +223,7 @@ export HOLD_SETUP_ROOM = 80
 # after 43 extra iterations, and on M5 to M7 run 12's 7,336 (2,300 more delay cells in
 # front of the groups) still overflowed after 48, so M4 is open to them as well.
 export CLOCK_TRUNK_LAYERS = M4-M7
+export CLOCK_UPPER_LAYERS = M6-M7
 # At global routing a delay cell needs more setup slack than after extraction. Run 11's
 # emit buffer read select lost 77 ps of setup at SS to a delay cell put in there and ended
 # 33.8 ps short.

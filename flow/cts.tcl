@@ -53,6 +53,23 @@ foreach inst [$block getInsts] {
 foreach port $::env(CLOCK_PORTS) {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
+
+  # The placement stage's input buffer, a BUFx2, stood between the port buffer and the
+  # three muxes, so it is taken out first.
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match input* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set loads [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    puts "input buffer [$inst getName] taken off $port"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    foreach load $loads {
+      $load connect $net
+    }
+  }
   set x [[$bterm getBBox] xMax]
   set y [[$bterm getBBox] yMin]
   insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) -net [$net getName] \
@@ -102,9 +119,9 @@ foreach layer $::env(CLOCK_NDR_LAYERS) {
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 
 # trunks, distribution and local roots, one domain at a time
-# Every register, gate and macro pin is given to the tap of its region. Clones of a gate
-# share its enable and test enable.
+# Clones of a gate share its enable and test enable.
 set trunk_nets {}
+set upper_nets {}
 set distribution_nets {}
 set group_sinks {}
 set group_entry {}
@@ -138,76 +155,9 @@ foreach {mux distribution_point} $::env(CLOCK_DISTRIBUTION) {
     }
   }
 
-  # grid of regions around the distribution point, wide enough for every sink
-  set points {}
-  foreach iterm $registers {
-    lappend points [location [$iterm getInst]]
-  }
-  foreach gate $gates {
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend points [location [$iterm getInst]]
-      }
-    }
-  }
-  foreach iterm $macro_loads {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list [microns $x] [microns $y]]
-  }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  if {$distribution_point eq "centroid"} {
-    set root_point [legal_point [mean $xs] [mean $ys]]
-  } else {
-    set root_point [legal_point [dict get $core_shape notch_x] [dict get $core_shape notch_y]]
-  }
-  lassign $root_point x1 y1
-  set half_width [expr {max($x1 - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$xs] - $x1) + 1.0}]
-  set half_height [expr {max($y1 - [tcl::mathfunc::min {*}$ys], [tcl::mathfunc::max {*}$ys] - $y1) + 1.0}]
-  set columns $::env(CLOCK_REGION_COLUMNS)
-  set rows $::env(CLOCK_REGION_ROWS)
-  set grid [list [expr {$x1 - $half_width}] [expr {$y1 - $half_height}] \
-    [expr {2 * $half_width / $columns}] [expr {2 * $half_height / $rows}] $columns $rows]
-
-  # a tap for each region with enough sinks; the others join the nearest tap
-  array unset region_count
-  foreach point $points {
-    incr region_count([region_of $grid {*}$point])
-  }
-  set kept {}
-  foreach region [array names region_count] {
-    if {$region_count($region) >= $::env(CLOCK_TAP_MIN)} {
-      lappend kept $region
-    }
-  }
-  lassign $grid left bottom cell_width cell_height
-  array unset tap_of
-  for {set index 0} {$index < $columns * $rows} {incr index} {
-    set column [expr {$index % $columns}]
-    set row [expr {$index / $columns}]
-    set region r${column}_$row
-    set best ""
-    foreach other $kept {
-      lassign [split [string range $other 1 end] _] other_column other_row
-      set distance [expr {abs($other_column - $column) * $cell_width + abs($other_row - $row) * $cell_height}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $other
-        set best_distance $distance
-      }
-    }
-    set tap_of($region) $best
-  }
-  puts "$domain: [llength $registers] ungated registers, [llength $gates] gates, [llength $macro_loads] macro pins,\
-    [llength $kept] taps on a grid of [format {%.1f by %.1f} $cell_width $cell_height] um,\
-    distribution point [format {%.1f %.1f} {*}$root_point]"
-
-  # groups of registers and taps
-  # Each gate's registers, and the domain's ungated registers, are split into compact
-  # groups of at most CLOCK_GROUP_SINKS, and each group gets its own clone of the gate or
-  # its own first stage at the group's centre, which drives the registers directly. The
-  # clones, first stages and macro buffers of a region are split in the same way into
-  # parts of at most CLOCK_TAP_FANOUT, each with a tap buffer at its centre.
-  array unset entries
+  # groups of registers, each behind its own clone of the gate or its own first stage at
+  # the group's centre, and the entries that the taps drive
+  set entries {}
   set gate_groups {}
   foreach gate $gates {
     set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -216,37 +166,29 @@ foreach {mux distribution_point} $::env(CLOCK_DISTRIBUTION) {
     set groups [split_sinks $loads $::env(CLOCK_GROUP_SINKS) $::env(CLOCK_GROUP_SPAN)]
     dict set gate_groups $gate $groups
     for {set index 0} {$index < [llength $groups]} {incr index} {
-      set centre [sinks_centre [lindex $groups $index]]
-      lappend entries($tap_of([region_of $grid {*}$centre])) [list [list $gate $index] {*}$centre]
+      lappend entries [list [list $gate $index] {*}[sinks_centre [lindex $groups $index]]]
     }
   }
   set ungated_groups [split_sinks $registers $::env(CLOCK_GROUP_SINKS) $::env(CLOCK_GROUP_SPAN)]
   for {set index 0} {$index < [llength $ungated_groups]} {incr index} {
-    set centre [sinks_centre [lindex $ungated_groups $index]]
-    lappend entries($tap_of([region_of $grid {*}$centre])) [list [list ungated $index] {*}$centre]
+    lappend entries [list [list ungated $index] {*}[sinks_centre [lindex $ungated_groups $index]]]
   }
   foreach iterm $macro_loads {
     lassign [$iterm getAvgXY] found x y
-    set centre [list [microns $x] [microns $y]]
-    lappend entries($tap_of([region_of $grid {*}$centre])) [list [list macro $iterm] {*}$centre]
+    lappend entries [list [list macro $iterm] [microns $x] [microns $y]]
   }
-  array unset tap_index
-  foreach region $kept {
-    if {![info exists entries($region)]} {
-      set tap_sites($domain,$region) [list [legal_point {*}[region_centre $grid $region]]]
-      continue
-    }
-    set parts [split_points $entries($region) $::env(CLOCK_TAP_FANOUT)]
-    set tap_sites($domain,$region) {}
-    for {set part 0} {$part < [llength $parts]} {incr part} {
-      set points [lindex $parts $part]
-      lappend tap_sites($domain,$region) [legal_point [mean [lmap point $points {lindex $point 1}]] \
-        [mean [lmap point $points {lindex $point 2}]]]
-      foreach point $points {
-        set tap_index([lindex $point 0]) [list $region $part]
-      }
-    }
+
+  # distribution point
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  if {$distribution_point eq "centroid"} {
+    set root_point [legal_point [mean $xs] [mean $ys]]
+  } else {
+    set root_point [legal_point [dict get $core_shape notch_x] [dict get $core_shape notch_y]]
   }
+  lassign $root_point x1 y1
+  puts "$domain: [llength $registers] ungated registers, [llength $gates] gates, [llength $macro_loads] macro pins,\
+    [llength $entries] entries"
 
   # trunk from the first repeater beside the mux to the distribution point
   lassign [location $first_repeater] x0 y0
@@ -267,47 +209,44 @@ foreach {mux distribution_point} $::env(CLOCK_DISTRIBUTION) {
     set net [clock_cell ${mux}_trunk_$i $::env(CLOCK_TRUNK_BUFFER) $x $y $net]
   }
   lappend trunk_nets [$net getName]
+  lappend upper_nets [$net getName]
 
   # distribution
-  build_htree $domain $grid [list 0 0 $columns $rows] $kept $net "" 0
-  array unset tap_point
-  foreach region $kept {
-    set tap_point($region) $::tap_location($domain,$region)
-    puts [format "tap %s %s at %.1f %.1f, %d sinks, %.1f um of distribution wire" $domain $region \
-      {*}$tap_point($region) $region_count($region) $::tap_wire($domain,$region)]
-  }
+  set tap_of [build_distribution $domain $entries $root_point $net]
 
   # gates, ungated registers and macro pins on their taps
   set entries_made {}
   foreach gate $gates {
     set groups [dict get $gate_groups $gate]
-    set inputs {}
+    set keys {}
     for {set index 0} {$index < [llength $groups]} {incr index} {
-      lappend inputs [tap_of_entry $domain [list $gate $index]]
+      lappend keys [list $gate $index]
     }
-    foreach entry [clone_gate $gate $groups $inputs clock_gate_[incr gate_count]] {
-      lappend entries_made [concat gated $entry]
+    set inputs [lmap key $keys {lindex [dict get $tap_of $key] 0}]
+    foreach entry [clone_gate $gate $groups $inputs clock_gate_[incr gate_count]] key $keys {
+      lappend entries_made [list gated [lindex [dict get $tap_of $key] 1] {*}$entry]
     }
   }
-  set inputs {}
+  set keys {}
   for {set index 0} {$index < [llength $ungated_groups]} {incr index} {
-    lappend inputs [tap_of_entry $domain [list ungated $index]]
+    lappend keys [list ungated $index]
   }
-  foreach entry [first_stages $ungated_groups $inputs clock_first_$domain] {
-    lappend entries_made [concat ungated $entry]
+  set inputs [lmap key $keys {lindex [dict get $tap_of $key] 0}]
+  foreach entry [first_stages $ungated_groups $inputs clock_first_$domain] key $keys {
+    lappend entries_made [list ungated [lindex [dict get $tap_of $key] 1] {*}$entry]
   }
   foreach iterm $macro_loads {
     lassign [$iterm getAvgXY] found x y
     set group clock_macro_buffer_[incr macro_count]
-    $iterm connect [clock_cell $group $::env(MACRO_CLOCK_BUFFER) [microns $x] [microns $y] \
-      [tap_of_entry $domain [list macro $iterm]]]
-    lappend entries_made [list macro $group $group/A [microns $x] [microns $y] [list [iterm_name $iterm]]]
+    lassign [dict get $tap_of [list macro $iterm]] tap_net tap
+    $iterm connect [clock_cell $group $::env(MACRO_CLOCK_BUFFER) [microns $x] [microns $y] $tap_net]
+    lappend entries_made [list macro $tap $group $group/A [microns $x] [microns $y] [list [iterm_name $iterm]]]
   }
   foreach entry $entries_made {
-    lassign $entry kind group pin x y sinks
+    lassign $entry kind tap group pin x y sinks
     dict set group_sinks $group $sinks
     dict set group_entry $group [list $pin $x $y]
-    dict set group_domain $group [list $domain $kind $tap_of([region_of $grid $x $y])]
+    dict set group_domain $group [list $domain $kind $tap]
   }
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal] && ![regexp {^clock_node_|_trunk_[0-9]+$} [[$iterm getInst] getName]]} {
@@ -315,7 +254,7 @@ foreach {mux distribution_point} $::env(CLOCK_DISTRIBUTION) {
     }
   }
 }
-foreach net [concat $trunk_nets $distribution_nets] {
+foreach net [lsort -unique [concat $trunk_nets $upper_nets $distribution_nets]] {
   assign_ndr -ndr clock_trunk -net $net
 }
 
@@ -677,11 +616,11 @@ foreach domain {core_clk mac_clk cfg_clk} {
     }
   }
 }
-foreach key [lsort [array names tap_arrivals]] {
-  lassign [split $key :] domain region
+foreach key [lsort -dictionary [array names tap_arrivals]] {
+  lassign [split $key :] domain tap
   set values $tap_arrivals($key)
-  puts $report [format "tap %s %s: %.1f ps at the tap, %.1f um of wire, %d sinks at %.1f to %.1f ps, spread %.1f ps" \
-    $domain $region [pin_arrival clock_tap_${domain}_$region/Y] $::tap_wire($domain,$region) [llength $values] \
+  puts $report [format "%s %s: %.1f ps at the tap, %d sinks at %.1f to %.1f ps, spread %.1f ps" \
+    $domain $tap [pin_arrival $tap/Y] [llength $values] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }

@@ -3,6 +3,16 @@ set_thread_count $::env(ROUTE_CORES)
 set out [file dirname $::env(STAGE_OUT)]
 file mkdir $out
 
+# the upper nets as ordinary routed wires again
+source [file dirname [info script]]/scripts/wire_type.tcl
+foreach net [upper_nets] {
+  set_wire_type $net ROUTED
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 0
+  }
+}
+
 # views for sign-off and hand-off
 # They are written ahead of extraction, because extract_parasitics drops the router's patches.
 write_def $out/final.def

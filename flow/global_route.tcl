@@ -1,4 +1,5 @@
 source [file dirname [info script]]/scripts/open.tcl
+source [file dirname [info script]]/scripts/global_parasitics.tcl
 set_thread_count $::env(ROUTE_CORES)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -82,7 +83,7 @@ puts [format "notch channels closed on M2 and M3 from x %.3f and y %.3f" \
 pin_access
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/congestion_grt.rpt
-estimate_parasitics -global_routing
+estimate_global_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -107,7 +108,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_grt_repair.rpt
 for {set round 0} {$round < $::env(GRT_HOLD_ROUNDS)} {incr round} {
-  estimate_parasitics -global_routing
+  estimate_global_parasitics
   if {[mend_hold 1 $::env(HOLD_MARGIN) hold_grt_$round incremental $::env(GRT_HOLD_SETUP_ROOM)] == 0} {
     break
   }
@@ -116,7 +117,7 @@ for {set round 0} {$round < $::env(GRT_HOLD_ROUNDS)} {incr round} {
 }
 check_placement -verbose
 
-estimate_parasitics -global_routing
+estimate_global_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/scripts/open.tcl
+source [file dirname [info script]]/scripts/global_parasitics.tcl
 set_thread_count $::env(ROUTE_CORES)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -15,7 +16,7 @@ set reports $::env(BUILD)/reports
 # the emit buffer to a template bank to 58 fF (436 ps), and hold cells went onto read
 # select paths of the egress. Setup is repaired once more on the global route, keeping
 # every buffer in place so that no hold cell is taken out.
-estimate_parasitics -global_routing
+estimate_global_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -52,7 +53,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_grt_setup.rpt
 check_placement -verbose
 
-estimate_parasitics -global_routing
+estimate_global_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/scripts/open.tcl
+source [file dirname [info script]]/scripts/global_parasitics.tcl
 set_thread_count $::env(ROUTE_CORES)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
@@ -28,11 +29,11 @@ while {[gets $file line] >= 0} {
 close $file
 puts "functional setup slack read for [dict size $func_setup] pins"
 
-estimate_parasitics -global_routing
+estimate_global_parasitics
 report_worst_slack -min -digits 1
 # the cells are numbered from round 10 on, apart from the functional rounds
 for {set round 10} {$round < 10 + $::env(GRT_HOLD_ROUNDS)} {incr round} {
-  estimate_parasitics -global_routing
+  estimate_global_parasitics
   if {[mend_hold 1 $::env(HOLD_MARGIN) hold_grt_$round incremental $::env(GRT_HOLD_SETUP_ROOM) \
          func_setup] == 0} {
     break
@@ -42,7 +43,7 @@ for {set round 10} {$round < 10 + $::env(GRT_HOLD_ROUNDS)} {incr round} {
 }
 check_placement -verbose
 
-estimate_parasitics -global_routing
+estimate_global_parasitics
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "hold in shift: [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \

@@ -20,6 +20,50 @@ foreach name {CLOCK_DATABASE CLOCK_SDC} {
 if {$corner ni {SS TT FF}} {
   fail "unknown corner $corner"
 }
+
+# flops of the chain list
+set chain_flops {}
+if {$::env(CLOCK_CHAINS) ne ""} {
+  if {[catch {open $::env(CLOCK_CHAINS)} chain_file]} {
+    fail "cannot read chain list $::env(CLOCK_CHAINS)"
+  }
+  set chain -1
+  set line_number 0
+  while {[gets $chain_file line] >= 0} {
+    incr line_number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[regexp {^chain (\d+) \S+ (\d+) scan_in\[\d+\] scan_out\[\d+\]$} $line -> index length]} {
+      if {$index != $chain + 1} {
+        fail "chain list line $line_number: chain $index out of order"
+      }
+      set chain $index
+      set declared($chain) $length
+      set listed($chain) 0
+      continue
+    }
+    if {$chain < 0 || [regexp {\s} $line]} {
+      fail "chain list line $line_number not understood: $line"
+    }
+    if {[dict exists $chain_flops $line]} {
+      fail "flop $line is on chains [dict get $chain_flops $line] and $chain"
+    }
+    dict set chain_flops $line $chain
+    incr listed($chain)
+  }
+  close $chain_file
+  if {$chain < 0} {
+    fail "chain list $::env(CLOCK_CHAINS) holds no chain"
+  }
+  for {set index 0} {$index <= $chain} {incr index} {
+    if {$listed($index) == 0 || $listed($index) != $declared($index)} {
+      fail "chain $index declares $declared($index) flops and lists $listed($index)"
+    }
+  }
+  set chain_count [expr {$chain + 1}]
+}
+
 if {[file exists $platform/liberty_suppressions.tcl]} {
   source $platform/liberty_suppressions.tcl
 }
@@ -183,19 +227,34 @@ foreach name $expected {
   }
 }
 foreach name $clock_names {
+  set chained [expr {[dict size $chain_flops] > 0 && $name in $expected}]
   set arrivals {}
   set dividers {}
+  set unchained {}
+  set reached {}
+  set unclocked {}
   set missing 0
   set sinks [concat [all_registers -rise_clock $name -clock_pins] [all_registers -fall_clock $name -clock_pins]]
   foreach pin [lsort -unique $sinks] {
-    set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+    set inst [get_cells -of_objects $pin]
+    set cell [get_name [get_lib_cells -of_objects $inst]]
     set transition [expr {[regexp {^(DFFL|SDFL|DLL)} $cell] ? "fall" : "rise"}]
     set value [latency $pin $transition $name]
+    set on_chain [expr {$chained && [dict exists $chain_flops [get_full_name $inst]]}]
+    if {$on_chain} {
+      dict set reached [get_full_name $inst] 1
+    }
     if {$value eq ""} {
-      incr missing
+      if {$on_chain} {
+        lappend unclocked [get_full_name $inst]
+      } else {
+        incr missing
+      }
       continue
     }
-    if {[get_full_name $pin] in $divider_pins} {
+    if {$chained && !$on_chain} {
+      lappend unchained [list [get_full_name $pin] $pin $value $cell]
+    } elseif {[get_full_name $pin] in $divider_pins} {
       lappend dividers [list [get_full_name $pin] $value]
     } else {
       lappend arrivals [list [get_full_name $pin] $value]
@@ -208,6 +267,46 @@ foreach name $clock_names {
     puts $rows "ERROR $missing sinks of $name have no propagated arrival"
     incr failures
   }
+
+  # chain flops left unmeasured
+  if {$chained} {
+    if {[llength $unclocked] > 0} {
+      puts $rows "ERROR chain flops without an arrival of $name: [llength $unclocked], the first [lindex $unclocked 0]"
+      incr failures
+    }
+    set absent {}
+    foreach flop [dict keys $chain_flops] {
+      if {![dict exists $reached $flop]} {
+        lappend absent $flop
+      }
+    }
+    if {[llength $absent] > 0} {
+      set in_database {}
+      foreach inst [$block getInsts] {
+        dict set in_database [string map {\\ {}} [$inst getName]] 1
+      }
+      set unknown {}
+      set unreached {}
+      foreach flop $absent {
+        if {[dict exists $in_database $flop]} {
+          lappend unreached $flop
+        } else {
+          lappend unknown $flop
+        }
+      }
+      if {[llength $unknown] > 0} {
+        puts $rows "ERROR chain flops not in the database: [llength $unknown], the first [lindex $unknown 0]"
+        incr failures
+      }
+      if {[llength $unreached] > 0} {
+        puts $rows "ERROR chain flops that are no register of $name: [llength $unreached], the first [lindex $unreached 0]"
+        incr failures
+      }
+    }
+    puts $rows "CHAINS $name $chain_count [llength $arrivals]"
+    puts $rows "UNCHAINED $name [llength $unchained]"
+  }
+
   if {[llength $arrivals] == 0} {
     if {$name in $expected} {
       puts $rows "ERROR clock $name reaches no register or macro"
@@ -219,6 +318,33 @@ foreach name $clock_names {
   lassign [lindex $arrivals 0] first_pin first
   lassign [lindex $arrivals end] last_pin last
   puts $rows "ARRIVAL $name [llength $arrivals] [ps $first] [ps $last] $parasitics $first_pin $last_pin"
+
+  # sinks on no chain, the divider told apart by its output reaching a clock
+  # The fanout is traced through disabled arcs too, because scan_mode holds the divider's
+  # mux input off in shift mode.
+  set offchain {}
+  foreach entry [lsort -index 0 $unchained] {
+    lassign $entry pin_name pin value cell
+    set inst [get_cells -of_objects $pin]
+    set kind other
+    set outputs [get_pins -of_objects $inst -filter "direction == output"]
+    foreach fanout [get_fanout -from $outputs -flat -trace_arcs all -pin_levels 10] {
+      if {[get_property $fanout clocks] ne ""} {
+        set kind divider
+        break
+      }
+    }
+    set scan [expr {[[sta::sta_to_db_inst $inst] findITerm SI] eq "NULL" ? "plain" : "scan"}]
+    set row "OFFCHAIN $name $kind $pin_name [ps $value] $cell $scan"
+    if {$kind eq "divider"} {
+      set offchain [linsert $offchain 0 $row]
+    } else {
+      lappend offchain $row
+    }
+  }
+  foreach row $offchain {
+    puts $rows $row
+  }
 }
 
 # slew at every pin of the clock network, where the SDC limits it

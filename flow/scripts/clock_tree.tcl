@@ -1,11 +1,3 @@
-# grid cell of a point, grid {left bottom cell_width cell_height columns rows}
-proc region_of {grid x y} {
-  lassign $grid left bottom cell_width cell_height columns rows
-  set column [expr {min(max(int(floor(($x - $left) / $cell_width)), 0), $columns - 1)}]
-  set row [expr {min(max(int(floor(($y - $bottom) / $cell_height)), 0), $rows - 1)}]
-  return r${column}_$row
-}
-
 # nearest point in microns that a clock cell may take: inside the core's L, off the macros
 proc legal_point {x y} {
   set core $::core_shape
@@ -83,80 +75,54 @@ proc trunk_driver {mux} {
   error "no driver after $mux"
 }
 
-# centre of a grid cell
-proc region_centre {grid region} {
-  lassign $grid left bottom cell_width cell_height
-  lassign [split [string range $region 1 end] _] column row
-  return [list [expr {$left + ($column + 0.5) * $cell_width}] [expr {$bottom + ($row + 0.5) * $cell_height}]]
-}
-
-# the tap net that a clone, first stage or macro buffer was given
-proc tap_of_entry {domain key} {
-  lassign $::tap_index($key) region part
-  return [lindex $::tap_nets($domain,$region) $part]
-}
-
 proc location {inst} {
   set box [$inst getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# H-tree over the cells {column row columns rows} of a grid, a buffer for each branch at
-# the centre of each span on the levels in CLOCK_NODE_LEVELS and the taps of each kept cell
-# at its sites, so that every tap is the same number of buffers and the same length of
-# wire from the root, give or take the way from the cell's centre to the site; spans
-# without a kept cell are left out
-proc build_htree {domain grid span kept input_net path wire} {
-  lassign $grid left bottom cell_width cell_height
-  lassign $span column row columns rows
-  set x [expr {$left + ($column + $columns / 2.0) * $cell_width}]
-  set y [expr {$bottom + ($row + $rows / 2.0) * $cell_height}]
-  if {![kept_inside $span $kept]} {
-    return
+# taps, branch drivers and root buffers over a domain's entries {key x y}
+# Entries are split into compact parts of at most CLOCK_TAP_FANOUT, each with a tap at its
+# centre; taps into parts of CLOCK_BRANCH_FANOUT, each with a branch driver at its centre;
+# and branch drivers into parts of CLOCK_ROOT_FANOUT, each with a root buffer at the
+# distribution point. Returns the tap net of each entry key.
+proc build_distribution {domain entries root_point input_net} {
+  set taps {}
+  set index 0
+  foreach part [split_points $entries $::env(CLOCK_TAP_FANOUT) $::env(CLOCK_TAP_SPAN) 0] {
+    lassign [legal_point [mean [lmap point $part {lindex $point 1}]] [mean [lmap point $part {lindex $point 2}]]] x y
+    lappend taps [list [incr index] $x $y [lmap point $part {lindex $point 0}]]
   }
-  if {$columns == 1 && $rows == 1} {
-    set region r${column}_$row
-    set ::tap_nets($domain,$region) {}
-    set sites $::tap_sites($domain,$region)
-    for {set i 0} {$i < [llength $sites]} {incr i} {
-      set name clock_tap_${domain}_$region[expr {$i > 0 ? "_$i" : ""}]
-      set net [clock_cell $name $::env(CLOCK_TAP_BUFFER) {*}[lindex $sites $i] $input_net]
-      lappend ::tap_nets($domain,$region) $net
-      lappend ::distribution_nets [$net getName]
-    }
-    set ::tap_wire($domain,$region) $wire
-    set ::tap_location($domain,$region) [legal_point $x $y]
-    return
+  set branches [split_points $taps $::env(CLOCK_BRANCH_FANOUT) $::env(CLOCK_BRANCH_SPAN) 0]
+  set branch_points {}
+  set index 0
+  foreach part $branches {
+    lassign [legal_point [mean [lmap tap $part {lindex $tap 1}]] [mean [lmap tap $part {lindex $tap 2}]]] x y
+    lappend branch_points [list [list [incr index] $part] $x $y]
   }
-  if {$columns > 1 && ($columns * $cell_width >= $rows * $cell_height || $rows == 1)} {
-    set half [expr {$columns / 2}]
-    set length [expr {$half * $cell_width / 2.0}]
-    set halves [list [list $column $row $half $rows] [list [expr {$column + $half}] $row $half $rows]]
-  } else {
-    set half [expr {$rows / 2}]
-    set length [expr {$half * $cell_height / 2.0}]
-    set halves [list [list $column $row $columns $half] [list $column [expr {$row + $half}] $columns $half]]
-  }
-  foreach child $halves index {0 1} {
-    set net $input_net
-    if {[string length $path] in $::env(CLOCK_NODE_LEVELS) && [kept_inside $child $kept]} {
-      set net [clock_cell clock_node_${domain}_$path$index $::env(CLOCK_NODE_BUFFER) $x $y $input_net]
-      lappend ::distribution_nets [$net getName]
-    }
-    build_htree $domain $grid $child $kept $net $path$index [expr {$wire + $length}]
-  }
-}
-
-# whether a span {column row columns rows} of the grid holds a kept cell
-proc kept_inside {span kept} {
-  lassign $span column row columns rows
-  foreach region $kept {
-    lassign [split [string range $region 1 end] _] kept_column kept_row
-    if {$kept_column >= $column && $kept_column < $column + $columns && $kept_row >= $row && $kept_row < $row + $rows} {
-      return 1
+  set tap_of {}
+  set root_index 0
+  foreach root_part [split_points $branch_points $::env(CLOCK_ROOT_FANOUT)] {
+    set root_net [clock_cell clock_node_${domain}_r[incr root_index] $::env(CLOCK_ROOT_BUFFER) {*}$root_point $input_net]
+    lappend ::upper_nets [$root_net getName]
+    foreach branch $root_part {
+      lassign $branch key x y
+      lassign $key branch_index part
+      set branch_net [clock_cell clock_node_${domain}_b$branch_index $::env(CLOCK_BRANCH_BUFFER) $x $y $root_net]
+      lappend ::distribution_nets [$branch_net getName]
+      foreach tap $part {
+        lassign $tap tap_index x y keys
+        set name clock_tap_${domain}_$tap_index
+        set tap_net [clock_cell $name $::env(CLOCK_TAP_BUFFER) $x $y $branch_net]
+        lappend ::distribution_nets [$tap_net getName]
+        foreach key $keys {
+          dict set tap_of $key [list $tap_net $name]
+        }
+      }
     }
   }
-  return 0
+  puts [format "%s: %d taps, %d branch drivers, %d root buffers at %.1f %.1f" $domain [llength $taps] \
+    [llength $branch_points] $root_index {*}$root_point]
+  return $tap_of
 }
 
 # latest arrival of a clock at a pin, less the clock's edge
@@ -205,7 +171,7 @@ proc percentile {values fraction} {
 # The same holds for a centre in the notch: in run 13 a gate clone with three registers on
 # both sides of the notch's corner drove its net round the corner, and one register had
 # 62.5 ps of clock slew at TT (limit 60).
-proc split_points {points limit {span 1e9}} {
+proc split_points {points limit {span 1e9} {clear_of_macros 1}} {
   if {[llength $points] <= 1} {
     return [list $points]
   }
@@ -214,13 +180,13 @@ proc split_points {points limit {span 1e9}} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {[llength $points] <= $limit && $width + $height <= $span
-      && ($span >= 1e9 || !([on_macro [mean $xs] [mean $ys]] || [in_notch [mean $xs] [mean $ys]]))} {
+      && ($span >= 1e9 || !$clear_of_macros || !([on_macro [mean $xs] [mean $ys]] || [in_notch [mean $xs] [mean $ys]]))} {
     return [list $points]
   }
   set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
   set half [expr {[llength $points] / 2}]
-  return [concat [split_points [lrange $points 0 [expr {$half - 1}]] $limit $span] \
-    [split_points [lrange $points $half end] $limit $span]]
+  return [concat [split_points [lrange $points 0 [expr {$half - 1}]] $limit $span $clear_of_macros] \
+    [split_points [lrange $points $half end] $limit $span $clear_of_macros]]
 }
 
 proc split_sinks {iterms limit {span 1e9}} {
