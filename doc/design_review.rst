@@ -24,8 +24,12 @@ shift mode at global routing and after routing), and that change was given with 
 requirements and the plan to one reviewer, who found F1 to F6. Run 13 changed it once
 more (a buffer at every level of the H-tree, and the ECO's rerouting of the nets in the
 router's last markers), and that change was given with the requirements and the plan to
-one reviewer, who found G1 to G7. Each finding below has been fixed in the specification
-unless it is marked open.
+one reviewer, who found G1 to G7. Release 1.1 replaced the H-tree with three buffered
+levels below each trunk (root buffers at the distribution point, branch drivers and
+taps, in SLVT, with SLVT gate clones), routed the trunks and root nets first on M6 and
+M7, and measured ``scan_clk`` over the chain registers. That change was given with the
+requirements and the plan to one reviewer, who found H1 to H9. Each finding below has
+been fixed in the specification unless it is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -686,3 +690,74 @@ unless it is marked open.
        on setup slack read after the functional cells went in. With the old rule the
        ECO left two register D pins 12.1 and 8.5 ps short in shift at FF, with 100 and
        96 ps of setup slack, where one cell takes 64 to 80 ps at SS.
+   * - H1
+     - All root buffers stand at the distribution point, so a register there has about
+       10 um of wire below its root and one at the far end of the egress strip about
+       250 um. With the same cells below the root that is 72 to 83 ps of skew at SS
+       (reviewer's model), and the plan said that only ungated groups, small clones and
+       macro buffers are padded.
+     - serious
+     - The padding loop pads every group below its domain's target, gated ones
+       included, and the plan now says so. Wide M6 and M7 wire (0.16 um, in the width
+       table) was not taken, since it raises the cap that the root buffers drive as much
+       as it lowers the wire's resistance.
+     - Tree 3 (``runs/tree3_shallow.rst``): ``core_clk`` 285.9 to 313.7 ps on the
+       estimate, 242.3 (first percentile) to 289.0 ps on global-route parasitics, at
+       SS. Run 15 for the extracted figures.
+   * - H2
+     - The trunk (150 um of minimum-width M6 and M7 into six BUFx24 inputs) takes 65 ps
+       at SS against 50 ps in the budget, and the real trunks are 160 to 180 um.
+     - minor
+     - The budget gives the trunk 60 ps, and a root buffer takes up to nine branch
+       drivers, so that four root inputs load the ``core_clk`` trunk.
+     - Tree 3: trunk 60.3 ps on the estimate, 52.7 ps on global-route parasitics.
+   * - H3
+     - ``cfg_clk`` has no tap level, and 800 to 1,340 registers behind one BUFx24 would
+       see up to 994 ps of slew.
+     - minor
+     - ``cfg_clk`` clocks 152 registers beside the register block (now stated), whose
+       clones and first stages its driver feeds directly.
+     - Tree 3: ``cfg_clk`` 277.2 to 310.8 ps on the estimate at SS. Clock slew in run 15's
+       sign-off.
+   * - H4
+     - The 20 ps ``cfg_clk`` lag is set at SS, but the ``core_clk`` path is mostly wire
+       and the divider's path cells, so the lag falls to about -14 ps at FF, where
+       ``cfg_clk`` to ``core_clk`` paths need hold cells.
+     - serious
+     - The lag is 35 ps at SS, and the difference is reported at SS and FF.
+     - Tree 3 at 20 ps: +4.6 ps at SS and -36.0 ps at FF on global-route parasitics.
+       Run 15 for the extracted figures.
+   * - H5
+     - The hold budget of 2,200 um² is not 10% of the standard-cell area (about
+       1,350 um²), and macro buffers padded to the 90th percentile need about three
+       delay cells a macro input at FF.
+     - serious
+     - The plan now takes 10% of the routed standard-cell area. Macro buffers stay padded
+       to their domain's target, and the cell-share script reports the macro pins'
+       share of the hold cells.
+     - Tree stage of t3: 6,000 endpoints short, 625.8 um² estimated against 1,412.1 um²
+       (``hold_causes_tree.rpt``). Run 15's cell share.
+   * - H6
+     - The hold table says global route repairs nothing, while the clock section says
+       shift-mode hold is mended there.
+     - minor
+     - The table now gives the global-route rounds in a ``func`` and then a ``shift``
+       session, and the ECO's rounds in both modes.
+     - Run 15's hold in shift at SS, TT and FF.
+   * - H7
+     - The plan says clock buffers are LVT and SLVT comes only from repair, and the clock
+       section makes the distribution and clones SLVT.
+     - minor
+     - The cells section now names the tree stage's own SLVT cells.
+     - Run 15's SLVT share (cell-share script).
+   * - H8
+     - No clock slew limit is stated for the new stages.
+     - minor
+     - The plan gives the sign-off's 60 ps at TT on every clock pin.
+     - Run 15's sign-off clocks check.
+   * - H9
+     - ``HB4xp67`` is barred by the platform's ``*xp*`` rule, and the plan lifts only
+       ``SDF*`` and ``ICG*``.
+     - minor
+     - The plan now says that the flow lifts ``HB4xp67`` for hold repair alone.
+     - Every hold cell of run 15 is ``HB4xp67`` (cell-share script).

@@ -1232,41 +1232,79 @@ straps are its supply pins, and M8 and M9 stay free for the top's grid.
 Clock structure
 ===============
 
-The clock pins sit low on the left edge, just above the templates. Each clock
-port drives a BUFx12f at the pin, and the three scan muxes stand beside the
-pins. The divider is clocked straight from the ``core_clk`` mux output, ahead
-of the core tree and outside its balancing, so the ``cfg_clk`` path from the
-pin to the registers stays short. A data path from the divider flop to a
+The clock pins sit low on the left edge, just above the templates, and the
+three scan muxes stand beside them. ``scan_clk`` drives the muxes through a
+BUFx12f at its pin (the placer's input buffer there is taken out), and ``core_clk`` and ``mac_clk`` drive their muxes
+directly. The divider is clocked straight from the ``core_clk`` mux output,
+ahead of the core tree and outside its balancing, so the ``cfg_clk`` path from
+the pin to the registers stays short. A data path from the divider flop to a
 ``core_clk`` register would see that lead as hold skew, on nets that the flow
 keeps as built, so the divider state drives only the clock buffer and the
 flop's own input. ``cfg_phase`` is taken from ``phase_toggle`` on an ordinary
 ``core_clk`` leaf instead. Both toggle flops leave reset on the same edge and
-then stay in step. Each mux drives a BUFx24 beside it, and from there a trunk
-runs to the root of its tree at the centroid of its sinks (``core_clk`` near
-the centre of the lower band, ``mac_clk`` at the inside corner). The trunk,
-H-tree and tap nets route on M4 to M7, at the minimum width and twice the
-spacing on M6 and M7, because the width tables of those layers allow no even
-multiple of the minimum width. The leaf nets route as signals on M2 to M7. The
-tree builder estimates the leaf nets with the RC of M5, and the trunk and H-tree
-nets with that of M6 for horizontal and M5 for vertical runs.
+then stay in step.
 
-In shift mode ``scan_clk`` reaches the three muxes' scan inputs from one net.
-For ``cfg_clk`` nothing stands for the divider's path, and the ``mac_clk`` tree
-below its mux is shorter than the ``core_clk`` tree. Delay cells on the
-``cfg_clk`` and ``mac_clk`` muxes' scan inputs make up for it, so that in shift
-the ``cfg_clk`` registers trail the ``core_clk`` registers by about 20 ps and the
-``mac_clk`` registers by about 40 ps (estimates at SS). Hold in shift mode is
-mended at global routing in a session of that mode, because the functional
-session leaves the crossings between the domains without a hold check.
+Each mux drives a BUFx24 beside it, and from there a trunk runs to the
+distribution point of its domain (``core_clk`` at the centroid of its
+entries, ``mac_clk`` at the inside corner). Below the trunk the distribution
+has three buffered levels:
 
-Nearly every register is behind a clock gate, so each gate is an ICGx4, which
-drives the wire to the root of its gated tree. SRAM clock pins are taken off
-the tree before it is built and hung afterwards on the nearest leaf of the
-ungated register tree, each through a BUFx8 beside the pin, because the tree
-builder would otherwise give them a macro tree of their own that is clocked
-well before the registers.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
 
-.. list-table:: Insertion delay budget at SS
+   * - level
+     - cell
+     - drives
+   * - root
+     - BUFx24
+     - up to nine branch drivers, from the distribution point
+   * - branch
+     - BUFx24
+     - up to four taps, from the centre of their part
+   * - tap
+     - BUFx24
+     - up to 24 gate clones, first stages and macro buffers within 80 um
+       (width and height together)
+   * - gate clone, first stage or macro buffer
+     - ICGx4, BUFx8 or BUFx16f
+     - up to 16 registers within 30 um, or one macro clock pin
+
+Every register is four buffers and a gate below its trunk. The parts are made
+by splitting the entries, then the taps, then the branch drivers in halves
+across their longer spread, so a domain with 1,831 entries (``core_clk``) gets
+130 taps, 34 branch drivers and four root buffers. The root buffers stand side
+by side at the distribution point, so the trunk ends on a few inputs of
+2.3 fF each. Each stage is loaded mostly by its wire, and the fanouts keep
+each net short enough that the stage stays near 40 ps at SS, with up to
+50 ps more in the root nets' wire to the farthest branch drivers.
+
+The trunk and root nets are routed first, on their own and on M6 and M7, and
+their wires are then fixed, so that later global routes count them against
+the capacity and the detailed router leaves them as they are. Their cells may
+no longer move or change size after that. The branch, tap and gate nets route
+on M4 to M7 with the other clock nets, and the leaf nets as signals on M2 to
+M7. Every net above the leaves takes the minimum width and twice the spacing
+on M6 and M7, because the width tables of those layers allow no even multiple
+of the minimum width. The distribution buffers, the port buffer, the macro
+buffers and the gate clones are SLVT, which saves about 8 ps a stage at SS.
+
+Each group is padded with BUFx2 delay cells in front of its entry (clone,
+first stage or macro buffer) until its mean arrival is within half a cell of
+its domain's target, the 90th percentile of the gated groups' arrivals. The
+groups near the distribution point, gated or not, are the ones padded, and
+the latest groups get none, so the padding sets the skew and leaves the
+insertion delay to the farthest branches.
+
+``cfg_clk`` clocks 152 registers beside the register block. Its mux's driver
+feeds their gate clones and first stages directly, without taps, and it is
+padded in front of that driver until its median register trails the median
+``core_clk`` register by 35 ps at SS. The ``core_clk`` trunk and root nets
+are wire, which does not speed up at FF, while the divider's path is cells,
+so the lag shrinks by about 35 ps from SS to FF and stays at or above zero
+there.
+
+.. list-table:: Insertion delay budget at SS, nominal, latest register
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1274,34 +1312,53 @@ well before the registers.
      - ``core_clk``
      - ``mac_clk``
      - ``cfg_clk``
-   * - pin, trunk and scan mux
-     - 100 ps
-     - 100 ps
-     - 60 ps (pin, tap)
-   * - divider flop
+   * - pin and scan mux
+     - 30 ps
+     - 30 ps
+     - 30 ps
+   * - trunk (BUFx24, 150 to 180 um of M6 and M7, up to five root inputs)
+     - 60 ps
+     - 60 ps
+     -
+   * - root, branch and tap, with their wire
+     - 165 ps
+     - 150 ps
+     -
+   * - trunk driver tap, divider flop, clock buffer, ``cfg_clk`` mux and
+       its driver, with the lag's delay cells
      -
      -
-     - 85 ps
-   * - divider clock buffer and ``cfg_clk`` scan mux
-     -
-     -
-     - 90 ps
-   * - tree below the mux
-     - 250 ps
-     - 250 ps
-     - 185 ps
+     - 240 ps
+   * - gate clone or first stage, and leaf wire
+     - 30 ps
+     - 30 ps
+     - 45 ps
+   * - latest register
+     - 285 ps
+     - 270 ps
+     - 315 ps
    * - limit
      - 350 ps
      - 350 ps
      - 420 ps
 
-Skew is at most 80 ps in each domain, so ``core_clk`` registers see their clock
-between 270 and 350 ps and ``cfg_clk`` registers between 340 and 420 ps. A
-``cfg_clk`` register is therefore between 10 ps earlier and 150 ps later than
-a ``core_clk`` register. Hold repair covers up to 158 ps (skew and 8 ps
-uncertainty) on ``core_clk`` to ``cfg_clk`` paths, and ``cfg_clk`` to
-``core_clk`` paths lose up to 150 ps of setup. The tree run and the
-insertion-delay and skew scripts give the actual figures at every corner.
+The budget leaves about 65 ps between the latest register and the limit for
+what the estimate of the routed wire misses, mostly coupling. Skew is held
+within 60 ps at SS. In shift mode ``scan_clk`` reaches the three muxes' scan
+inputs from one net. Nothing there stands for the divider's path, and the
+``mac_clk`` tree below its mux is shorter than the ``core_clk`` tree, so
+delay cells on the ``cfg_clk`` and ``mac_clk`` muxes' scan inputs bring their
+median registers 35 and 20 ps after the ``core_clk`` median. ``scan_clk``
+then reaches every chain register within the same 80 ps skew and 350 ps
+insertion as the functional clocks, through its port buffer (about 15 ps).
+The divider flop is on no chain and is clocked ahead of the ``core_clk`` tree
+on purpose, so it is not counted in the ``scan_clk`` figures. Hold in shift
+mode is mended at global routing in a session of that mode, because the
+functional session leaves the crossings between the domains without a hold
+check.
+
+The NIC top balances its clocks to the insertion of the routed block, which
+the integration notes give per domain and corner.
 
 
 Scan and clock gating
@@ -1336,15 +1393,19 @@ these cells.
 Cells and repair
 ================
 
-LVT is the main threshold (flops, clock buffers, most logic). SLVT cells are
-barred through synthesis and placement and are taken only by repair after the
-tree, mostly as swaps on the paths that need them, up to 25% of cells. Adders
-are mapped for speed, not as full-adder chains.
+LVT is the main threshold (flops, the trunk's muxes, most logic). The tree
+stage places SLVT cells of its own for the distribution buffers, the port
+buffer and the gate clones (about 1,900 cells). Other SLVT cells are barred
+through synthesis and placement and are taken only by repair after the tree,
+mostly as swaps on the paths that need them. All SLVT cells together stay
+within 25% of cells. Adders are mapped for speed, not as full-adder chains.
 
 Hold is repaired with ``HB4xp67``, which gives the most delay per area of the
 kit's buffers and delay cells at the fast corner (about 35 ps for 0.102 um²,
-64 ps at the slow corner). Every other buffer is barred while hold is
-repaired, and ``HB4xp67`` is barred everywhere else. The plan is:
+64 ps at the slow corner). The platform bars every ``*xp*`` cell, so the
+flow lifts ``HB4xp67`` for hold repair alone. Every other buffer is barred
+while hold is repaired, and ``HB4xp67`` is barred everywhere else. The plan
+is:
 
 .. list-table::
    :header-rows: 1
@@ -1357,20 +1418,26 @@ repaired, and ``HB4xp67`` is barred everywhere else. The plan is:
        5 ps, with ``scan_en`` left free so that the shift paths along the
        chains are repaired with the functional clocks
    * - global route
-     - none, because each cell took seconds with re-estimated routing
+     - up to three rounds of one ``HB4xp67`` in front of each short endpoint,
+       on global-route parasitics, first in a ``func`` session and then in a
+       ``shift`` session, where the crossings between the domains are timed
+       on ``scan_clk``; an endpoint needs 130 ps of setup slack
    * - ECO on the extracted routed database
      - one ``HB4xp67`` in front of each short endpoint a round, four rounds,
-       except where the endpoint's setup slack is under 80 ps
+       in both modes, except where the endpoint's setup slack is under 80 ps
    * - sign-off
      - hold judged at SS, TT and FF in ``func`` and ``shift``, one corner at
        a time
 
 The typical corner is not loaded in the flow, since it lies between the other
-two. The own cell-share script reports hold-buffer area against 10% of
-standard-cell area (about 2,200 um²), by cause: macro pins, the divided clock,
-shift chains and other. The budget was planned for about 1,750 macro input
-pins at about 50 ps each.
+two. The own cell-share script reports hold-buffer area against 10% of the
+routed standard-cell area (about 1,500 um² at run 14's 14,900 um²), by cause:
+macro pins, the divided clock, shift chains and other.
 
+Clock slew is limited to 60 ps at TT on every register and macro clock pin,
+which the sign-off's clocks check reads. The SDC sets no clock-path slew
+limit of its own. Each stage's wire is kept short enough for its driver, so
+that the limit holds with room at TT.
 
 Targets
 =======

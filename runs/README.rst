@@ -39,6 +39,9 @@ run                                            stage     WNS core/mac/cfg (ps)  
 `run 12 <run12_route.rst>`_                    sign-off  +2.6 (all clocks)        0.000    -61.4     0        1       26,543
 `run 13 <run13_route.rst>`_                    sign-off  +15.6 (all clocks)       0.000    +2.5      0        1       25,777
 `run 14 <run14_route.rst>`_                    sign-off  +11.7 (all clocks)       0.000    +2.7      0        0       25,762
+`tree 3, t1 <tree3_shallow.rst>`__             tree      stopped while padding    n/a      n/a       not run  not run n/a
+`tree 3, t2 <tree3_shallow.rst>`__             tree      trees only, no repair    n/a      n/a       not run  not run n/a
+`tree 3, t3 <tree3_shallow.rst>`__             grt       trees only, no repair    n/a      n/a       0        not run n/a
 ============================================== ========= ======================== ======== ========= ======== ======= ==========
 
 In tree 2, builds 12 and 13, setup and hold are after the tree stage's own repair, at placement

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# usage: tests/clock_report/run.sh [DATABASE]
+# usage: tests/clock_report/run.sh [DATABASE [CHAINS]]
 # scripts/clock_report must fail without a database, on a clock-path slew limit that the tree
-# does not meet, on a skew limit of zero and on an SDC that lacks a clock, and must pass with
-# limits that any tree meets. One corner and mode keeps it short.
+# does not meet, on a skew limit of zero, on an SDC that lacks a clock, on a chain list that
+# names a flop the database lacks and without a chain list in shift mode, and must pass with
+# limits that any tree meets. One corner a mode keeps it short.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -46,6 +47,18 @@ check slew fail $? 'over the slew limit\|over [0-9.]* ps at'
 scripts/clock_report "$database" $one --skew 1e6 --insertion 1e6 --divided-insertion 1e6 \
   --sdc func=tests/cases/clock_no_cfg.sdc --out "$work/no_cfg" > "$work/no_cfg.log" 2>&1
 check no_cfg fail $? 'clock cfg_clk is not defined'
+
+chains=${2:-$(dirname "$database")/scan_chains.txt}
+shift_mode="--corners SS --modes shift --skew 1e6 --insertion 1e6 --divided-insertion 1e6"
+scripts/clock_report "$database" $shift_mode --chains "$chains" --out "$work/shift" > "$work/shift.log" 2>&1
+check shift pass $?
+
+scripts/clock_report "$database" $shift_mode --chains tests/cases/chains_missing_flop.txt \
+  --out "$work/bad_chain" > "$work/bad_chain.log" 2>&1
+check bad_chain fail $? 'chain flops not in the database'
+
+scripts/clock_report "$database" --corners SS --modes shift --out "$work/no_chains" > "$work/no_chains.log" 2>&1
+check no_chains fail $?
 
 [ "$failures" -eq 0 ] || { echo "clock_report test: $failures failures"; exit 1; }
 echo "clock_report test: pass"
