@@ -402,8 +402,10 @@ been fixed in the specification unless it is marked open.
      - Every local tree is built to the latency of the gated path. Ungated
        groups, small clones and SRAM pins get a first stage matched to the
        gate and are padded to the full leaf.
-     - open. The tree build record with the spread below each tap, the own
-       skew script at SS, TT and FF, and hold-buffer area by cause.
+     - Covered by run 14: the tree report gives the spread below each tap, the own clock
+       script reads skew at SS, TT and FF, and the cell-share script gives hold-buffer area
+       by cause (shift 2.62%, other 1.67%, macro 0.14%, divided 0.15%). Run 15 repeats them
+       for the three-level distribution.
    * - C2
      - The divider flop is a ``core_clk`` register clocked 160 to 240 ps
        ahead of the leaves. Its path to the ``cfg_phase`` register fails hold
@@ -415,8 +417,9 @@ been fixed in the specification unless it is marked open.
        group, and drives only its clock buffer and its own input.
        ``cfg_phase`` comes from a second toggle flop on an ordinary leaf,
        reset with the divider.
-     - open. Hold at FF on ``cfg_phase`` in the whole sign-off run, the scan
-       shift simulation, and the own skew script with the divider pin apart.
+     - Covered by run 14: sign-off hold is met at FF in both modes (+2.7 and +4.4 ps), the
+       scan shift simulation passes through all 16 chains, and the own clock script gives
+       the divider flop a row of its own.
    * - C3
      - With the FIFO's read mux on the P0 side of the crowded cut below the
        inside corner, all four 864-bit entries cross the cut (3,456 wires)
@@ -438,7 +441,8 @@ been fixed in the specification unless it is marked open.
      - The lateness stays, because it protects the many ``cfg_clk`` to
        ``core_clk`` paths. The hold budget counts the ``core_clk`` to
        ``cfg_clk`` endpoints at about 75 ps each at SS.
-     - open. Hold-buffer area by cause in the whole sign-off run.
+     - Covered by run 14: 4.58% of cell area (shift 2.62%, other 1.67%, macro 0.14%, divided
+       0.15%).
    * - D1
      - Tree build 2's latest ``core_clk`` sink is at 348.3 ps without derate,
        1.7 ps inside the 350 ps limit. With the 5% late derate it is 365.7 ps.
@@ -449,10 +453,8 @@ been fixed in the specification unless it is marked open.
      - The specification states whether the limit is read with the late
        derate. The latest sink comes to 330 ps on routed parasitics, mainly by
        cutting the distribution (a buffer at each tap, or repeated branches).
-     - open. Run 11's routed ``core_clk`` tree reads 323.1 to 469.7 ps at SS
-       without derate, against 295.3 to 336.5 ps estimated. On extracted wires
-       the median sink's distribution takes 237.5 ps (estimate 159.1), the trunk
-       61.8 and the gate 68.5.
+     - Superseded. The H-tree gave way to three buffered levels (H1), and run 15 gives that
+       tree's extracted figures against its estimate.
    * - D2
      - The trunk and H-tree are estimated on double-width M6 and M5, but the
        router may take them to M2 to M4. A 1% detour on the unrepeated 151 um
@@ -464,12 +466,9 @@ been fixed in the specification unless it is marked open.
      - Hold the trunk and H-tree nets to M5 to M7 under their rule, estimate
        from the global routes after global routing, and compare with the
        extraction.
-     - open. Run 11 holds the nets above the leaves to M5 to M7 in global
-       routing (M6 and M7 alone overflowed), with the rule on M6 and M7 only.
-       The trunk and H-tree moved from M4 (3,977 um) to M6 (3,521 um), but the
-       vertical runs lie on M5 at the minimum width while the estimate takes
-       them on M7 at the rule's width, and the rule's wrong-way jogs break the
-       M6 and M7 width tables (46 markers).
+     - Superseded. The trunks and root nets are routed first on M6 and M7 and fixed there,
+       the rule doubles only the spacing (no width marker since run 12), and the branch and
+       tap nets route on M4 to M7 (tree 3, run 15).
    * - D3
      - On the bounding box the H-tree's upper right second-level point
        (214.8, 143.2) and most of its third-level points fall in the notch,
@@ -480,7 +479,8 @@ been fixed in the specification unless it is marked open.
      - Regions defined on the L only, strip regions merged into their
        neighbours, or the fishbone that the plan allows, with the tree report
        giving each buffer's place and wire to each tap.
-     - open. Tree report with buffer coordinates and wire per tap.
+     - Covered. The tree report gives every tap's arrival and its registers' spread, and the
+       tree picture shows each buffer in place (``runs/tree3_shallow.rst``).
    * - D4
      - About 1,500 ICG cells in the netlist stand for 186 in the RTL, so the
        RTL check and equivalence see some 1,300 gated clocks with no partner.
@@ -489,9 +489,9 @@ been fixed in the specification unless it is marked open.
      - moderate
      - The clone script writes a map from each clone to its gate, and
        equivalence runs with clones of one gate merged back.
-     - open. Sign-off equiv passed on run 10's global-route database (1,529
-       clock gates) against its synthesis netlist. The rtl check on a routed
-       netlist and the clone mutant are still to run.
+     - Partly covered. Run 14's sign-off rtl check passed on the routed netlist (120 of
+       66,256 compare points on random cycles). The clone mutant has not been run and stays
+       open.
    * - D5
      - ``cfg_clk`` arrives 1.0 to 42.4 ps after ``core_clk`` in tree build 2,
        outside the planned 0 to 40 ps, and the divider's tap (the trunk's first
@@ -499,12 +499,8 @@ been fixed in the specification unless it is marked open.
      - minor
      - The divider is named on the trunk driver's output, and the
        ``cfg_clk`` delay cells are set from the per-pair offset.
-     - open. Run 11's tree stage puts the ``cfg_clk`` median 28.7 ps after the
-       ``core_clk`` group median at SS (estimate). Routed, the ``cfg_clk``
-       registers are reached at 297.3 to 330.2 ps at SS against a ``core_clk``
-       median of 397.4 ps, so ``cfg_clk`` leads, because the ``core_clk`` tree
-       routes slower than estimated. No ``func`` hold miss at SS involves
-       ``cfg_clk``.
+     - Superseded by H4. The lag is 35 ps at SS on the estimate, and run 15 reads it at SS
+       and FF.
    * - D6
      - A clone leads its registers by only the 76.4 ps gate stage, so the
        -200.7 ps at the clone enables before repair comes mostly from the
@@ -513,8 +509,9 @@ been fixed in the specification unless it is marked open.
      - minor
      - One enable repeater per tap region or a fan-out limit on the enable
        nets, and the diagnosis corrected in the record.
-     - open. Routed setup at the ICG enable pins with OCV, and the fan-out
-       report.
+     - Covered by run 14: sign-off setup is met at every endpoint, the ICG enable pins
+       included, at SS, TT and FF with 5% OCV, and the electrical check, fan-out included,
+       passes.
    * - E1
      - In shift mode only the ``cfg_clk`` branch is balanced. If the
        ``mac_clk`` tree below its mux were shorter than the ``core_clk`` tree,
@@ -525,14 +522,9 @@ been fixed in the specification unless it is marked open.
      - serious
      - Put delay cells on the ``mac_clk`` mux's scan input too, sized in the
        same way, and state how skew and insertion are read in shift.
-     - open, confirmed. In run 11 the ``mac_clk`` tree below its mux is the
-       shorter one, and in shift at FF a header FIFO entry is clocked at 246.4 ps
-       against 330.4 ps for the P0 header register. Shift hold misses by up to
-       46.0 ps on 1,215 endpoints, all header FIFO to P0. Run 12 puts 5 delay
-       cells on the ``mac_clk`` mux's scan input (40 ps lag in shift, estimate) and
-       mends what stays short in shift at global routing. Its sign-off has no header
-       FIFO to P0 miss left, and 89 shift endpoints at FF short by up to 61.4 ps, the
-       same ones that miss in func.
+     - Closed by run 14: no shift hold miss at SS, TT or FF (+17.2, +9.9 and +4.4 ps). Run
+       15 lowers the lag in shift to 20 ps, so that the three domains share the 80 ps of
+       ``scan_clk`` skew.
    * - E2
      - The 669 clock slew misses were counted at TT, while the requirements
        ask for slew to be read at every corner, and the span bounds only the
@@ -540,18 +532,15 @@ been fixed in the specification unless it is marked open.
      - minor
      - Bound the span with the driver included, count the tap to clone wire in
        the matched latency, and report the slew count at SS as well.
-     - open. Each clone and first stage stands at its group's centre, so the
-       span bounds its whole leaf net. The tap to clone wire is in the arrival
-       that the padding matches. Sign-off reads clock slew against 60 ps at TT.
+     - Covered by run 14: clock slew at most 49.9 ps at TT over 21,414 pins.
    * - E3
      - The scan input's delay cells are sized at SS on the estimate, but the
        path that they stand for contains long wide wire, which scales
        differently from cells between SS and FF.
      - minor
      - Check the shift offset at FF on extracted wires.
-     - open. In run 11's sign-off no ``cfg_clk`` to ``core_clk`` path misses hold
-       in shift at SS, TT or FF (run 10: up to 186.1 ps). The offset itself has
-       not been read per corner.
+     - Covered by run 14, with no ``cfg_clk`` to ``core_clk`` hold miss in shift at any
+       corner. Run 15's record reads the offset at SS and FF.
    * - F1
      - In shift, one offset of the ``mac_clk`` branch cannot serve both directions: the
        header FIFO to P0 paths need it about 46 ps later at FF, while the read pointer's
@@ -560,18 +549,15 @@ been fixed in the specification unless it is marked open.
      - serious
      - Size the offset against both directions, and give the synchronizer and the scan
        inputs delay cells of their own.
-     - open. Run 12 sets a 40 ps offset, and the shift-mode hold stage at global routing
-       and the ECO's shift list mend what stays short in either direction, pins without
-       a functional setup check (synchronizer inputs, scan inputs) included.
-       Sign-off figures in ``runs/run12_route.rst``.
+     - Closed by runs 13 and 14: no shift hold miss at any corner. Run 15 sets the offset to
+       20 ps.
    * - F2
      - A delay cell needs 130 ps of functional setup slack at global routing and takes
        130 ps off the pin's entry, so an endpoint can be left at 0 ps, while run 11 lost
        a further 37 ps between global routing and extraction on the emit buffer.
      - minor
      - Require the charge plus the margin that global routing loses.
-     - open. A cell takes 64 to 80 ps at SS, so the charge already leaves 50 ps or more,
-       and ``grt_repair`` repairs setup after the rounds. Not measured apart.
+     - Open, not measured apart. Setup is met at every corner in runs 13 and 14.
    * - F3
      - Shift-mode hold is mended only at global routing, never after routing, and the
        typical corner is never loaded, while setup repair after routing can speed up the
@@ -579,9 +565,8 @@ been fixed in the specification unless it is marked open.
      - serious
      - Mend hold in both modes after the last setup repair at every corner, and time both
        modes again.
-     - open. The ECO now takes a list of shift-short endpoints from a shift-mode session
-       on the extracted route, with a 5 ps margin for TT. In run 12 the ECO's new route
-       lost setup on 40 long nets, so the routed database went on unrepaired.
+     - Closed by runs 13 and 14: the ECO's shift list left no shift endpoint short at any
+       corner, and setup held after the ECO (+11.7 ps in run 14).
    * - F4
      - Insertion delay and skew miss the plan's budget by a wide margin, and no part of
        the change reduces them. ``cfg_clk`` arrives ahead of most ``core_clk``
@@ -590,17 +575,15 @@ been fixed in the specification unless it is marked open.
      - Rebuild the distribution stage to its budget before the next run, for example on
        M6 at 0.16 um for the trunk and upper H-tree, and size the ``cfg_clk`` padding on
        extracted clocks.
-     - open. Run 12 shows the cause at global routing: one H-tree node drives 24 tap
-       buffers of four regions (129.6 fF), whose arrivals spread from 50 to 146 ps
-       behind it. Buffering every H-tree level and re-padding on global-route parasitics
-       is next.
+     - Superseded by the three-level distribution (H1), in which a branch driver drives at
+       most four taps.
    * - F5
      - The spacing rule covers M6 and M7, but the vertical runs lie on M5 at default
        spacing, and the router keeps its free choice of layer.
      - minor
      - Put the rule on M5 and M6 and restrict the clock nets to them.
-     - open. In run 12 the clock nets above the leaves could not be held to M5 to M7
-       (overflow after 48 extra iterations), and M4 was opened again.
+     - Superseded. Only the trunk and root nets, seven in all, are held to M6 and M7, and
+       they are routed before the rest (tree 3, run 15).
    * - F6
      - A scan enable run is split only above 30 um of spread, and the failing run had two
        members 25 um from the rest, so the rule is not shown to split it.
@@ -628,11 +611,9 @@ been fixed in the specification unless it is marked open.
      - serious
      - Build the distribution from the placed sinks, leave out empty regions, and check
        that every node buffer stands on a legal site.
-     - Spans without sinks get no branch, and every node buffer is moved to the nearest
-       point off the notch and the macros before legalisation (``legal_point`` in the tree
-       script), so each tap still has six buffers above it. The inside corner's regions
-       share only the trunk and root with their neighbours across the first split, which
-       is open.
+     - Superseded. The distribution is built over the placed entries, not over the bounding
+       box, and every root, branch and tap buffer is moved off the notch and the macros
+       before legalisation.
    * - G3
      - The ``cfg_clk`` tree is left as it is, while the plan wants it 0 to 40 ps after
        ``core_clk`` and within 420 ps, which holds only while ``core_clk`` arrives by

@@ -1,0 +1,144 @@
+Run 15: the three-level distribution, routed
+============================================
+
+Run 15 builds tree 3's distribution (``runs/tree3_shallow.rst``) in the whole flow, at
+commit b221f1e. Synthesis to stitch are run 14's, rebuilt from the same files (their
+content keys are unchanged), and every stage from the tree on ran anew. Against run 14
+it changes only the clock structure and the stages that serve it:
+
+=============================== ====================================================
+setting                         run 15
+=============================== ====================================================
+distribution                    root buffers (up to nine branch drivers each) at the
+                                distribution point, branch drivers (four taps), taps
+                                (24 entries within 80 um), all BUFx24 SLVT; run 14
+                                had five H-tree node levels and a tap
+gate clones, port and macro     ICGx4, BUFx12f and BUFx16f in SLVT
+buffers
+prewire stage                   the trunks and root nets (seven) routed alone on M6
+                                and M7 before global routing, their wires fixed until
+                                the final stage
+``scan_clk`` input buffer       the placer's BUFx2 behind the port buffer taken out
+``cfg_clk`` lag                 35 ps at SS on the estimate (was 20)
+``mac_clk`` lag in shift        20 ps (was 40)
+=============================== ====================================================
+
+Tree stage
+----------
+
+The tree stage took 951 s, and its tree is tree 3's build t3, figure for figure::
+
+    core_clk: 17219 sinks, 285.9 to 313.7 ps, median 296.5, first to 99th percentile 287.2 to 309.5
+    mac_clk: 4059 sinks, 263.3 to 298.6 ps, median 274.9, first to 99th percentile 263.7 to 288.2
+
+After its repair the stage read setup +12.9 ps and hold +2.7 ps. The hold need by cause
+before repair (``hold_causes.rpt``)::
+
+    class                    endpoints      mean ps   worst ps    cells   area um2
+    scan hops                     3280          7.1       40.5     3290      335.6
+    short functional paths         158          8.1       32.9      158       16.1
+    macro pins                     745         20.8       50.1      825       84.1
+    the divided clock               41         23.1       49.0       53        5.4
+    ports                         1773         19.6       37.6     1815      185.1
+    total                         5997                             6141      626.4
+    standard-cell area 14200.8 um2, budget 10% 1420.1 um2
+
+Prewire and global route
+------------------------
+
+The prewire stage routed the seven trunk and root nets in 729 s, with 0 violations, on
+M6 (1,163.0 um) and M7 (594.1 um) and 47 um of pin access on M2 to M5. Global routing
+of the rest needed 62 extra iterations and ended with no overflow (usage 30.24%, M7
+5.15%, 1,120,844 um). Before repair setup read +74.1 ps and hold -40.3 ps (run 14:
+-88.6 and -28.1). The stage ended at +96.1 and +5.0 ps with no endpoint short, the
+shift-mode stage found none short, and after ``grt_repair``::
+
+    worst slack max 96.1
+    worst slack min 2.5
+    hold: 0 endpoints short at global-route parasitics
+
+(run 14: +60.2 and -23.8 ps, 30 endpoints short). The global route stage took 2,362 s,
+most of it in ``repair_design`` over every net.
+
+Detailed route
+--------------
+
+Detailed routing took 5,041 s on 12 threads (run 14: 2,750 s) and left no marker::
+
+    [INFO DRT-0199]   Number of violations = 38243.   (pass 1)
+    [INFO DRT-0199]   Number of violations = 3605.
+    [INFO DRT-0199]   Number of violations = 2080.
+    [INFO DRT-0199]   Number of violations = 116.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The fixed trunk and root nets came through unchanged. The passes took longer than run
+14's throughout, and the cause has not been looked into.
+
+The routed tree
+---------------
+
+``flow/scripts/tree_stages.tcl`` on the extracted route (``11_route.spef``), one corner a
+session, no derate::
+
+    corner slow
+    core_clk: 17217 sinks, 86.9 to 323.8 ps, median 297.4, first to 99th percentile 284.6 to 316.6
+    mac_clk: 4059 sinks, 259.5 to 318.0 ps, median 271.2, first to 99th percentile 262.4 to 293.5
+    cfg_clk: 152 sinks, 289.4 to 323.5 ps, median 319.6, first to 99th percentile 289.5 to 323.4
+    corner fast
+    core_clk: 17217 sinks, 52.8 to 238.6 ps, median 218.4, first to 99th percentile 198.5 to 233.2
+    mac_clk: 4059 sinks, 179.6 to 243.0 ps, median 189.8, first to 99th percentile 181.3 to 219.9
+    cfg_clk: 152 sinks, 167.1 to 197.0 ps, median 192.6, first to 99th percentile 167.2 to 197.0
+
+(The earliest ``core_clk`` sink is the divider flop, clocked ahead of the tree.) By
+stage, in ps:
+
+================ ======== ======= ============ ============= =============
+register, corner pins and trunk   distribution gate, pads    arrival
+                 mux                           and leaf
+================ ======== ======= ============ ============= =============
+budget, SS       30       60      165          30            285 (latest)
+core median, SS  29.6     60.6    170.4        36.7          297.4
+core latest, SS  29.6     60.8    161.4        71.9          323.8
+mac median, SS   29.7     57.9    125.6        58.0          271.2
+mac latest, SS   29.7     57.9    172.8        57.6          318.0
+core median, FF  17.2     52.5    109.8        38.9          218.4
+core latest, FF  17.2     52.5    127.5        41.4          238.6
+mac latest, FF   17.2     47.6    138.0        40.2          243.0
+================ ======== ======= ============ ============= =============
+
+The extracted ``core_clk`` tree reads within 10 ps of the tree stage's estimate (285.9 to
+313.7 ps, median 296.5), where run 14's came 32 to 66 ps later than its own. The latest
+registers sit behind delay cells, so the stage column above them includes the pads; the
+latest ``core_clk`` register is 38.8 ps over the budget's 285 ps, most of it pads, and 26.2
+ps under the limit. The ``mac_clk`` tree spreads by 58.5 ps at SS: its one root buffer
+drives eight branch drivers, and the five taps of the far part (tree report: 252 to 269 ps
+at the tap against 201 to 235 ps for the rest) trail the others.
+
+``cfg_clk`` trails ``core_clk`` by 22.2 ps at SS (medians 319.6 and 297.4 ps) and leads
+it by 25.8 ps at FF (192.6 and 218.4 ps): the lag shrinks by 48 ps from SS to FF, more
+than the 35 ps that run 15's setting allowed for.
+
+The own clock script on the routed database and its extraction, before the ECO (nominal)::
+
+    core_clk  SS  func    17216     281.4     323.8     42.4     323.8    80   350 spef      pass
+    cfg_clk   SS  func      152     289.4     323.5     34.1     323.5    80   420 spef      pass
+    mac_clk   SS  func     4059     259.5     318.0     58.5     318.0    80   350 spef      pass
+    core_clk  TT  func    17216     226.4     267.4     41.0     267.4    80   350 spef      pass
+    cfg_clk   TT  func      152     210.6     242.1     31.5     242.1    80   420 spef      pass
+    mac_clk   TT  func     4059     208.4     267.7     59.3     267.7    80   350 spef      pass
+    core_clk  FF  func    17216     196.2     238.6     42.4     238.6    80   350 spef      pass
+    cfg_clk   FF  func      152     167.1     197.0     29.9     197.0    80   420 spef      pass
+    mac_clk   FF  func     4059     179.6     243.0     63.4     243.0    80   350 spef      pass
+    scan_clk  SS  shift   21317     297.7     370.6     72.9     370.6    80   350 spef      FAIL
+    scan_clk  TT  shift   21317     228.5     306.3     77.8     306.3    80   350 spef      pass
+    scan_clk  FF  shift   21317     180.2     272.8     92.6     272.8    80   350 spef      FAIL
+
+Every functional clock now meets the insertion and skew limits at every corner. In shift
+mode ``scan_clk`` misses: its latest chain register, ``u_header_fifo/entry_data[64]``,
+is the latest ``mac_clk`` register (318.0 ps in func) behind the port buffer and the
+three delay cells on the ``mac_clk`` mux's scan input, 370.6 ps at SS; and at FF those
+cells and the ``mac_clk`` spread put it 92.6 ps after the earliest ``core_clk`` chain
+register. The 20 ps ``mac_clk`` lag in shift was set on median registers, so it does not
+see the ``mac_clk`` tree's long tail.
