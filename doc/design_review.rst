@@ -599,12 +599,11 @@ been fixed in the specification unless it is marked open.
      - serious
      - Derive the distribution budget from the library first, and use a shallower tree
        with more fanout per node (for example a root driving four quadrant drivers).
-     - open. In run 13's estimate the distribution takes 263.8 ps at the median ``core_clk``
-       sink, which arrives at 393.2 ps (SS, no derate). A shallower tree has not been
-       built. Run 14's extracted tree reaches 479.6 ps (``core_clk``) and 485.3 ps
-       (``mac_clk``) at SS; on run 13's route cells took about 320 ps and wires about 140
-       ps of the latest sink's 491.3 ps (``runs/run14_route.rst``). The miss stands in the
-       pending list after three attempts.
+     - Closed for the functional clocks by run 15's three buffered levels (H1). On its
+       extracted route ``core_clk`` arrives at 281.4 to 323.8 ps, ``mac_clk`` at 259.5 to
+       318.0 and ``cfg_clk`` at 289.4 to 323.5 at SS, nominal (run 14: 409.3 to 479.6 and
+       436.3 to 485.3). ``scan_clk`` in shift still reaches 370.6 ps at SS, which stands in
+       the pending list (``runs/run15_route.rst``).
    * - G2
      - The H-tree is drawn over the die's bounding box, but the die is an L, so the branch
        points of the upper right quadrant fall in the notch, and others on macros.
@@ -621,12 +620,9 @@ been fixed in the specification unless it is marked open.
      - serious
      - Derive the ``cfg_clk`` target from the new ``core_clk`` arrival and report the
        difference at SS and FF.
-     - open. Run 13 puts the ``cfg_clk`` median 15.9 ps after ``core_clk`` at SS on the
-       estimate, but on global-route parasitics at FF the ``cfg_clk`` registers arrive
-       about 93 ps ahead of the ``core_clk`` registers that they feed, because the
-       ``core_clk`` distribution is mostly wire. The ECO mends those hold paths with
-       delay cells further up the data paths, where setup has room. The target is not
-       yet set at FF.
+     - Open. With the lag at 35 ps on the SS estimate, run 15's extraction puts the
+       ``cfg_clk`` median 22.2 ps after the ``core_clk`` median at SS and 25.8 ps ahead of
+       it at FF, so the lag shrinks by 48 ps from SS to FF (H4).
    * - G4
      - The padding is still sized on the placement estimate, the clock nets are not held
        to the estimated layers, and BUFx2 padding balanced at SS is 10 to 15 ps off per
@@ -634,9 +630,10 @@ been fixed in the specification unless it is marked open.
      - serious
      - Hold the distribution to its layers under the rule, check the spread below each tap
        on global-route parasitics and pad again, and check the spread at FF.
-     - open. On run 13's global-route parasitics at FF the ``core_clk`` tap outputs span
-       35 ps (run 12: up to 96 ps between the taps of one node). There is no second
-       padding pass yet.
+     - Open, no second padding pass. Tree 3's global-route probe spread the ``core_clk``
+       registers from 242.3 (first percentile) to 289.0 ps at SS and from 174.0 to 211.7 ps
+       at FF, and run 15's extraction by 42.4 ps at SS and at FF, within the 60 ps that the
+       plan holds.
    * - G5
      - The note does not say whether ``mac_clk`` gets the node buffers too, and reports
        clock slew at FF only.
@@ -684,30 +681,32 @@ been fixed in the specification unless it is marked open.
        as it lowers the wire's resistance.
      - Tree 3 (``runs/tree3_shallow.rst``): ``core_clk`` 285.9 to 313.7 ps on the
        estimate, 242.3 (first percentile) to 289.0 ps on global-route parasitics, at
-       SS. Run 15 for the extracted figures.
+       SS. On run 15's extracted route 281.4 to 323.8 ps at SS (42.4 ps of skew) and 196.2
+       to 238.6 ps at FF.
    * - H2
      - The trunk (150 um of minimum-width M6 and M7 into six BUFx24 inputs) takes 65 ps
        at SS against 50 ps in the budget, and the real trunks are 160 to 180 um.
      - minor
      - The budget gives the trunk 60 ps, and a root buffer takes up to nine branch
        drivers, so that four root inputs load the ``core_clk`` trunk.
-     - Tree 3: trunk 60.3 ps on the estimate, 52.7 ps on global-route parasitics.
+     - Tree 3: trunk 60.3 ps on the estimate, 52.7 ps on global-route parasitics. Run 15,
+       extracted: 60.6 ps at the median ``core_clk`` register at SS.
    * - H3
      - ``cfg_clk`` has no tap level, and 800 to 1,340 registers behind one BUFx24 would
        see up to 994 ps of slew.
      - minor
      - ``cfg_clk`` clocks 152 registers beside the register block (now stated), whose
        clones and first stages its driver feeds directly.
-     - Tree 3: ``cfg_clk`` 277.2 to 310.8 ps on the estimate at SS. Clock slew in run 15's
-       sign-off.
+     - Tree 3: ``cfg_clk`` 277.2 to 310.8 ps on the estimate at SS; run 15, extracted:
+       289.4 to 323.5 ps. Clock slew in run 15's sign-off.
    * - H4
      - The 20 ps ``cfg_clk`` lag is set at SS, but the ``core_clk`` path is mostly wire
        and the divider's path cells, so the lag falls to about -14 ps at FF, where
        ``cfg_clk`` to ``core_clk`` paths need hold cells.
      - serious
      - The lag is 35 ps at SS, and the difference is reported at SS and FF.
-     - Tree 3 at 20 ps: +4.6 ps at SS and -36.0 ps at FF on global-route parasitics.
-       Run 15 for the extracted figures.
+     - Open. Tree 3 at 20 ps: +4.6 ps at SS and -36.0 ps at FF on global-route
+       parasitics. Run 15 at 35 ps, extracted: +22.2 ps at SS and -25.8 ps at FF (medians).
    * - H5
      - The hold budget of 2,200 um² is not 10% of the standard-cell area (about
        1,350 um²), and macro buffers padded to the 90th percentile need about three

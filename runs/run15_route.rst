@@ -142,3 +142,48 @@ three delay cells on the ``mac_clk`` mux's scan input, 370.6 ps at SS; and at FF
 cells and the ``mac_clk`` spread put it 92.6 ps after the earliest ``core_clk`` chain
 register. The 20 ps ``mac_clk`` lag in shift was set on median registers, so it does not
 see the ``mac_clk`` tree's long tail.
+
+ECO
+---
+
+On the extracted route the ECO read setup +48.9 ps and hold -18.5 ps (run 14: +12.4 and
+-23.2), and the shift-mode session listed 445 endpoints short of hold in shift. The
+upstream rounds mended 475, 20 and 7 endpoints with as many delay cells (502), 55
+shift-short endpoints got theirs, and the test enable root was split in four. The
+reroute's violations went 946, 64, 45, 12, 12, then 0. The ECO ended at setup +49.1 ps and
+hold +4.8 ps on its own extraction, in 2,532 s. Final and GDS followed.
+
+Sign-off
+--------
+
+``SIGNOFF_ARGS=--record make signoff`` ran at commit b221f1e (with later commits that change
+only records, documents and the pending list), and ``signoff run`` ended::
+
+    SIGNOFF FAIL alphorn_rsc (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks check fails on one register clock pin of 21,414, in both modes::
+
+    slew/func/TT   71.375 ps (at most 60), u_header_fifo/entry_data[64]$_DFF_P_/CLK; 1 of 21414 pins over
+
+It is the latest ``mac_clk`` register. Its gate clone ``clock_gate_185_16`` (ICGx4 at
+about 124 and 127 um) drives six registers, five beside it and this one 17 um to its
+left, and a state register file (about x 114 to 123 um, y 113 to 146 um) stands between
+them, so the leaf net runs round the macro. The group's centre lies off the macro, so the
+split rule, which looks only at the centre, kept the group whole. A group whose registers
+straddle a macro is to be split in the next tree. Port skew passes in every domain
+(``core_clk`` 14.6 ps against 50 at SS). Worst slack (ps), every endpoint met::
+
+    mode   corner   setup          hold
+    func   SS       +49.1          +14.6
+    func   TT       +96.7          +9.8
+    func   FF       +106.8         +4.8
+    shift  SS       +870.6         +8.3
+    shift  TT       +894.4         +9.8
+    shift  FF       +906.7         +4.8
+
+Slew and capacitance, routing (0 violations), DRC, LVS, the RTL check, gate-level
+simulation, equivalence, crossings, SDC, exceptions and power (127.8 mW, estimate) pass.
+The static IR drop passes at 1.56% (10.9 mV, estimate). Mean register arrivals at SS,
+TT and FF (sign-off figures): ``core_clk`` 288.5, 237.3 and 211.1 ps, ``mac_clk``
+265.5, 213.7 and 185.9, ``cfg_clk`` 305.1, 228.1 and 185.2, ``scan_clk`` in shift
+306.7, 249.7 and 219.5. Cell area is 15,255.7 um2 (run 14: 14,903.8).
