@@ -60,6 +60,9 @@ shift-mode stage found none short, and after ``grt_repair``::
 (run 14: +60.2 and -23.8 ps, 30 endpoints short). The global route stage took 2,362 s,
 most of it in ``repair_design`` over every net.
 
+.. image:: run15_clock_tree.png
+   :width: 480
+
 Detailed route
 --------------
 
@@ -187,3 +190,6 @@ The static IR drop passes at 1.56% (10.9 mV, estimate). Mean register arrivals a
 TT and FF (sign-off figures): ``core_clk`` 288.5, 237.3 and 211.1 ps, ``mac_clk``
 265.5, 213.7 and 185.9, ``cfg_clk`` 305.1, 228.1 and 185.2, ``scan_clk`` in shift
 306.7, 249.7 and 219.5. Cell area is 15,255.7 um2 (run 14: 14,903.8).
+
+.. image:: run15_layout.png
+   :width: 480
