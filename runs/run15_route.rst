@@ -193,3 +193,65 @@ TT and FF (sign-off figures): ``core_clk`` 288.5, 237.3 and 211.1 ps, ``mac_clk`
 
 .. image:: run15_layout.png
    :width: 480
+
+Own scripts after the ECO (the clock script on the final extraction, nominal)::
+
+    core_clk  SS  func    17216     281.5     324.0     42.5     324.0    80   350 spef      pass
+    cfg_clk   SS  func      152     289.4     323.5     34.1     323.5    80   420 spef      pass
+    mac_clk   SS  func     4059     259.5     318.2     58.7     318.2    80   350 spef      pass
+    core_clk  TT  func    17216     226.4     267.5     41.1     267.5    80   350 spef      pass
+    mac_clk   TT  func     4059     208.4     267.8     59.4     267.8    80   350 spef      pass
+    core_clk  FF  func    17216     196.2     238.7     42.5     238.7    80   350 spef      pass
+    mac_clk   FF  func     4059     179.6     243.1     63.5     243.1    80   350 spef      pass
+    scan_clk  SS  shift   21317     297.8     370.8     73.0     370.8    80   350 spef      FAIL
+    scan_clk  TT  shift   21317     228.5     306.4     77.9     306.4    80   350 spef      pass
+    scan_clk  FF  shift   21317     180.2     272.9     92.7     272.9    80   350 spef      FAIL
+
+    SLVT cells (3847 of 92773)                4.15%        25% pass
+    hold buffer area (9179 cells)             6.14%        10% pass
+    macro 0.53%, shift 3.24%, divided 0.15%, other 2.23%
+    utilization over the die L               58.25%        68% pass
+
+Scan shift passes (16 chains, 2,930 shifts), and so does the four-state reset check, so
+``make signoff`` ended with 4 steps passed and 2 failed (``signoff run`` and the clock
+script). The hold cells rose from 4.58% to 6.14% of
+cell area: the tree stage's count by cause puts 1,773 port endpoints short before repair,
+a class that run 14's tree did not have, and the cell-share script counts them as other.
+
+Before and after
+----------------
+
+=================================== ===================== =====================
+figure                              run 14                run 15
+=================================== ===================== =====================
+setup, func SS                      +11.7 ps              +49.1 ps
+hold, func SS/TT/FF                 +17.2/+8.7/+2.7       +14.6/+9.8/+4.8
+hold, shift SS/TT/FF                +17.2/+9.9/+4.4       +8.3/+9.8/+4.8
+hold-buffer area                    4.58% (6,686)         6.14% (9,179)
+SLVT share                          0.61%                 4.15%
+overflow at global route            0                     0
+router violations                   0                     0
+clock slew pins over at TT          0                     1
+core_clk insertion / skew, SS       479.6 / 70.3 ps       324.0 / 42.5 ps
+mac_clk insertion / skew, SS        485.3 / 49.0 ps       318.2 / 58.7 ps
+cfg_clk insertion / skew, SS        406.5 / 32.4 ps       323.5 / 34.1 ps
+scan_clk insertion / skew, SS       not measured          370.8 / 73.0 ps
+                                    over the chains
+static IR drop, VDD                 1.56%                 1.56%
+cell area                           14,903.8 um2          15,255.7 um2
+power (estimate)                    124.7 mW              127.8 mW
+detailed route time                 2,750 s               5,041 s
+sign-off verdict                    PASS                  FAIL (clocks: one pin)
+=================================== ===================== =====================
+
+What this run leaves open
+-------------------------
+
+- ``scan_clk`` in shift: 370.8 ps at SS and 92.7 ps of skew at FF (first attempt at the
+  shift balance). The next tree gives ``mac_clk`` a root buffer for every two branch
+  drivers and sets the ``mac_clk`` shift lag to 0.
+- One register clock pin at 71.4 ps of slew at TT; the next tree splits a register group
+  whose box overlaps a macro.
+- ``cfg_clk`` leads ``core_clk`` by 25.8 ps at FF (G3, H4).
+- ``make signoff`` from a clean checkout, ``make views`` and the integration notes for
+  this structure have not been run.
