@@ -1258,7 +1258,8 @@ has three buffered levels:
      - drives
    * - root
      - BUFx24
-     - up to nine branch drivers, from the distribution point
+     - up to nine branch drivers (``core_clk``) or two (``mac_clk``), from the
+       distribution point
    * - branch
      - BUFx24
      - up to four taps, from the centre of their part
@@ -1289,7 +1290,9 @@ on M6 and M7, because the width tables of those layers allow no even multiple
 of the minimum width. The distribution buffers, the port buffer, the macro
 buffers and the gate clones are SLVT, which saves about 8 ps a stage at SS.
 
-Each group is padded with BUFx2 delay cells in front of its entry (clone,
+A register group is split further while its registers' box overlaps a macro, so
+that no leaf net runs round one. Each group is padded with BUFx2 delay cells in front
+of its entry (clone,
 first stage or macro buffer) until its mean arrival is within half a cell of
 its domain's target, the 90th percentile of the gated groups' arrivals. The
 groups near the distribution point, gated or not, are the ones padded, and
@@ -1348,7 +1351,7 @@ within 60 ps at SS. In shift mode ``scan_clk`` reaches the three muxes' scan
 inputs from one net. Nothing there stands for the divider's path, and the
 ``mac_clk`` tree below its mux is shorter than the ``core_clk`` tree, so
 delay cells on the ``cfg_clk`` and ``mac_clk`` muxes' scan inputs bring their
-median registers 35 and 20 ps after the ``core_clk`` median. ``scan_clk``
+median registers 35 and 0 ps after the ``core_clk`` median. ``scan_clk``
 then reaches every chain register within the same 80 ps skew and 350 ps
 insertion as the functional clocks, through its port buffer (about 15 ps).
 The divider flop is on no chain and is clocked ahead of the ``core_clk`` tree

@@ -143,7 +143,9 @@ export DIVIDER_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_CORES = 3
 # trunk from each mux to its distribution point, repeated every this many um; the trunks
 # are 151 and 181 um, so the driver beside the mux drives each in one piece
-export CLOCK_DISTRIBUTION = u_core_clk_mux centroid u_mac_clk_mux corner
+# Each domain's entry also gives the branch drivers of one root buffer. With nine, run 15's
+# one mac_clk root buffer drove all eight, and the far part's taps trailed by 20 to 60 ps.
+export CLOCK_DISTRIBUTION = u_core_clk_mux centroid 9 u_mac_clk_mux corner 2
 export CLOCK_TRUNK_SPACING = 200
 # Run 10's double-width M5 broke M5.W.3 (a width of an even multiple of the minimum) and
 # M5.AUX.3 (no bends) 43 times, and run 11's double width on M6 and M7 broke M6.W.3 and
@@ -163,7 +165,6 @@ export CLOCK_TRUNK_RC_LAYERS = M6 M5
 # gives. A BUFx24 input is 2.3 fF, so each stage is loaded mostly by its wire, and the
 # root buffers' inputs at the trunk's end are kept few: with a root buffer for every two
 # branch drivers, the first tree had 36 of them there (85 fF behind 2 kohm of trunk).
-export CLOCK_ROOT_FANOUT = 9
 export CLOCK_BRANCH_FANOUT = 4
 export CLOCK_TAP_FANOUT = 24
 # a part is split further while it spans more than this in width and height together, in um
@@ -194,8 +195,9 @@ export CLOCK_PAD_PASSES = 3
 # cfg_clk registers would lead at FF.
 export CFG_CLOCK_LAG = 35
 # mac_clk registers this much after the median core_clk register in shift mode, where
-# all three domains are one scan_clk and share its 80 ps of skew
-export MAC_SHIFT_LAG = 20
+# all three domains are one scan_clk and share its 80 ps of skew. At 20 ps run 15's latest
+# mac_clk register reached 370.6 ps at SS in shift.
+export MAC_SHIFT_LAG = 0
 export DIVIDER_FLOP = u_cfg_divider/state$$_SDFF_PP0_
 export DIVIDER_BUFFER = u_cfg_divider/u_buffer
 # timing repair after the tree, before routing

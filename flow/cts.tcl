@@ -128,7 +128,7 @@ set group_entry {}
 set group_domain {}
 set gate_count 0
 set macro_count 0
-foreach {mux distribution_point} $::env(CLOCK_DISTRIBUTION) {
+foreach {mux distribution_point root_fanout} $::env(CLOCK_DISTRIBUTION) {
   set domain [string range $mux 2 end-4]
   set first_repeater [trunk_driver $mux]
   set root [[$first_repeater findITerm Y] getNet]
@@ -212,7 +212,7 @@ foreach {mux distribution_point} $::env(CLOCK_DISTRIBUTION) {
   lappend upper_nets [$net getName]
 
   # distribution
-  set tap_of [build_distribution $domain $entries $root_point $net]
+  set tap_of [build_distribution $domain $entries $root_point $net $root_fanout]
 
   # gates, ungated registers and macro pins on their taps
   set entries_made {}

@@ -126,3 +126,23 @@ padded group that overshot its target by part of a cell. Run 14 for
 comparison: 377.7 to 413.4 ps on the estimate and 409.3 to 479.6 ps extracted.
 Global-route parasitics leave out coupling, and the step from them to the
 extracted route is measured by run 15.
+
+t4, after run 15
+----------------
+
+Run 15 (``runs/run15_route.rst``) left ``scan_clk`` over in shift and one register clock
+pin over the slew limit. t4 changes three things against t3: ``mac_clk`` gets a root
+buffer for every two branch drivers (four in all, where t3 had one for eight), a register
+group is split while its registers' box overlaps a macro (run 15's slew pin had its clone
+on the far side of a state register file), and the ``mac_clk`` lag in shift is 0. It was
+built to the tree stage only::
+
+    core_clk: 17219 sinks, 283.3 to 310.5 ps, median 295.5, first to 99th percentile 286.1 to 307.8
+    mac_clk: 4059 sinks, 238.8 to 296.0 ps, median 253.8, first to 99th percentile 246.2 to 286.5
+    cfg_clk: 152 sinks, 295.5 to 329.2 ps, median 325.6, first to 99th percentile 295.5 to 329.1
+
+The macro rule gives ``core_clk`` 1,952 entries (t3: 1,831) and ``mac_clk`` 343 (338).
+The ``mac_clk`` median moved 21.1 ps earlier and its latest register only 2.6 ps, so its
+spread grew to 57.2 ps on the estimate; the shift loop put 2 delay cells on its mux's
+scan input. The tail of ``mac_clk`` sets the ``scan_clk`` insertion in shift, and t4 has
+not been routed.

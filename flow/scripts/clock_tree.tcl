@@ -38,6 +38,17 @@ proc in_notch {x y} {
   return [expr {$x > [dict get $::core_shape notch_x] && $y > [dict get $::core_shape notch_y]}]
 }
 
+# whether a box in microns overlaps a macro
+proc box_on_macro {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc on_macro {x y} {
   foreach box $::macro_boxes {
     lassign $box x0 y0 x1 y1
@@ -83,9 +94,9 @@ proc location {inst} {
 # taps, branch drivers and root buffers over a domain's entries {key x y}
 # Entries are split into compact parts of at most CLOCK_TAP_FANOUT, each with a tap at its
 # centre; taps into parts of CLOCK_BRANCH_FANOUT, each with a branch driver at its centre;
-# and branch drivers into parts of CLOCK_ROOT_FANOUT, each with a root buffer at the
+# and branch drivers into parts of the domain's root fanout, each with a root buffer at the
 # distribution point. Returns the tap net of each entry key.
-proc build_distribution {domain entries root_point input_net} {
+proc build_distribution {domain entries root_point input_net root_fanout} {
   set taps {}
   set index 0
   foreach part [split_points $entries $::env(CLOCK_TAP_FANOUT) $::env(CLOCK_TAP_SPAN) 0] {
@@ -101,7 +112,7 @@ proc build_distribution {domain entries root_point input_net} {
   }
   set tap_of {}
   set root_index 0
-  foreach root_part [split_points $branch_points $::env(CLOCK_ROOT_FANOUT)] {
+  foreach root_part [split_points $branch_points $root_fanout] {
     set root_net [clock_cell clock_node_${domain}_r[incr root_index] $::env(CLOCK_ROOT_BUFFER) {*}$root_point $input_net]
     lappend ::upper_nets [$root_net getName]
     foreach branch $root_part {
@@ -171,6 +182,9 @@ proc percentile {values fraction} {
 # The same holds for a centre in the notch: in run 13 a gate clone with three registers on
 # both sides of the notch's corner drove its net round the corner, and one register had
 # 62.5 ps of clock slew at TT (limit 60).
+# A group is also split while its registers' box overlaps a macro: in run 15 a clone with
+# its centre beside a state register file drove one register on the far side of it, and
+# that register had 71.4 ps of clock slew at TT.
 proc split_points {points limit {span 1e9} {clear_of_macros 1}} {
   if {[llength $points] <= 1} {
     return [list $points]
@@ -179,8 +193,11 @@ proc split_points {points limit {span 1e9} {clear_of_macros 1}} {
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $points] <= $limit && $width + $height <= $span
-      && ($span >= 1e9 || !$clear_of_macros || !([on_macro [mean $xs] [mean $ys]] || [in_notch [mean $xs] [mean $ys]]))} {
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set clear [expr {$span >= 1e9 || !$clear_of_macros || !([on_macro [mean $xs] [mean $ys]]
+    || [in_notch [mean $xs] [mean $ys]] || [box_on_macro $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]])}]
+  if {[llength $points] <= $limit && $width + $height <= $span && $clear} {
     return [list $points]
   }
   set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
