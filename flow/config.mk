@@ -145,7 +145,10 @@ export CTS_CORES = 3
 # are 151 and 181 um, so the driver beside the mux drives each in one piece
 # Each domain's entry also gives the branch drivers of one root buffer. With nine, run 15's
 # one mac_clk root buffer drove all eight, and the far part's taps trailed by 20 to 60 ps.
-export CLOCK_DISTRIBUTION = u_core_clk_mux centroid 9 u_mac_clk_mux corner 2
+# Its last figure is the near distance in um: entries that near the trunk's start get a
+# distribution of their own from there (tree build t4's mac_clk taps beside the mux were fed
+# back from the notch and trailed the rest by 40 to 55 ps).
+export CLOCK_DISTRIBUTION = u_core_clk_mux centroid 9 0 u_mac_clk_mux corner 2 90
 export CLOCK_TRUNK_SPACING = 200
 # Run 10's double-width M5 broke M5.W.3 (a width of an even multiple of the minimum) and
 # M5.AUX.3 (no bends) 43 times, and run 11's double width on M6 and M7 broke M6.W.3 and
@@ -194,9 +197,9 @@ export CLOCK_PAD_PASSES = 3
 # divider's path is cells, so the lag shrinks by about 35 ps from SS to FF; at 20 ps the
 # cfg_clk registers would lead at FF.
 export CFG_CLOCK_LAG = 35
-# mac_clk registers this much after the median core_clk register in shift mode, where
-# all three domains are one scan_clk and share its 80 ps of skew. At 20 ps run 15's latest
-# mac_clk register reached 370.6 ps at SS in shift.
+# the middle of the mac_clk registers' range this much after that of the core_clk registers
+# in shift mode, where all three domains are one scan_clk and share its 80 ps of skew. At
+# 20 ps on the medians, run 15's latest mac_clk register reached 370.6 ps at SS in shift.
 export MAC_SHIFT_LAG = 0
 export DIVIDER_FLOP = u_cfg_divider/state$$_SDFF_PP0_
 export DIVIDER_BUFFER = u_cfg_divider/u_buffer

@@ -128,7 +128,8 @@ set group_entry {}
 set group_domain {}
 set gate_count 0
 set macro_count 0
-foreach {mux distribution_point root_fanout} $::env(CLOCK_DISTRIBUTION) {
+set near_groups {}
+foreach {mux distribution_point root_fanout near_distance} $::env(CLOCK_DISTRIBUTION) {
   set domain [string range $mux 2 end-4]
   set first_repeater [trunk_driver $mux]
   set root [[$first_repeater findITerm Y] getNet]
@@ -211,8 +212,32 @@ foreach {mux distribution_point root_fanout} $::env(CLOCK_DISTRIBUTION) {
   lappend trunk_nets [$net getName]
   lappend upper_nets [$net getName]
 
+  # entries near the trunk's start
+  # The mac_clk mux stands on the left edge and its distribution point at the notch's inside
+  # corner, 170 um away. In tree build t4 the mac_clk entries beside the mux were clocked
+  # from that corner, back along the same way: their taps came 40 to 55 ps after the rest.
+  # An entry within the domain's near distance of the trunk's first driver, and nearer to it
+  # than half its distance to the distribution point, is taken from the trunk's start by a
+  # distribution of its own, whose root is padded below to the domain's target.
+  set far_entries {}
+  set near_entries {}
+  foreach entry $entries {
+    lassign $entry key x y
+    set to_start [expr {abs($x - $x0) + abs($y - $y0)}]
+    set to_root [expr {abs($x - $x1) + abs($y - $y1)}]
+    if {$to_start < $near_distance && 2 * $to_start < $to_root} {
+      lappend near_entries $entry
+    } else {
+      lappend far_entries $entry
+    }
+  }
+
   # distribution
-  set tap_of [build_distribution $domain $entries $root_point $net $root_fanout]
+  set tap_of [build_distribution $domain $far_entries $root_point $net $root_fanout]
+  if {[llength $near_entries] > 0} {
+    set tap_of [dict merge $tap_of [build_distribution ${domain}_near $near_entries \
+      [list [expr {$x0 + 2.0}] $y0] $root 1]]
+  }
 
   # gates, ungated registers and macro pins on their taps
   set entries_made {}
@@ -247,6 +272,9 @@ foreach {mux distribution_point root_fanout} $::env(CLOCK_DISTRIBUTION) {
     dict set group_sinks $group $sinks
     dict set group_entry $group [list $pin $x $y]
     dict set group_domain $group [list $domain $kind $tap]
+    if {[string match clock_tap_${domain}_near_* $tap]} {
+      dict lappend near_groups $domain $group
+    }
   }
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal] && ![regexp {^clock_node_|_trunk_[0-9]+$} [[$iterm getInst] getName]]} {
@@ -409,13 +437,50 @@ array unset target
 foreach domain [lsort -unique [lmap group $groups {lindex [dict get $group_domain $group] 0}]] {
   set values {}
   foreach group $groups {
-    if {[lrange [dict get $group_domain $group] 0 1] eq [list $domain gated]} {
+    if {[lrange [dict get $group_domain $group] 0 1] eq [list $domain gated]
+        && !([dict exists $near_groups $domain] && $group in [dict get $near_groups $domain])} {
       lappend values [dict get $arrivals $group]
     }
   }
   set target($domain) [percentile $values $::env(CLOCK_PAD_PERCENTILE)]
   puts [format "%s: target %.1f ps from %d gated groups" $domain $target($domain) [llength $values]]
 }
+
+# near distributions padded at their root
+# Delay cells in front of the near root bring its groups' mean arrival to within a cell of
+# the domain's target; the groups' own padding below takes the rest. The first pass uses
+# the nominal cell delay, later ones the delay that a cell was seen to add.
+dict for {domain near} $near_groups {
+  set root_input [[$block findInst clock_node_${domain}_near_r1] findITerm A]
+  lassign [location [$root_input getInst]] x y
+  set cell_delay $::env(CLOCK_PAD_DELAY)
+  set previous ""
+  set added 0
+  for {set pass 1} {$pass <= $::env(CLOCK_PAD_PASSES)} {incr pass} {
+    set near_mean [mean [dict values [group_arrivals $near]]]
+    if {$previous ne ""} {
+      set cell_delay [expr {max(($near_mean - [lindex $previous 0]) / [lindex $previous 1], 5.0)}]
+    }
+    set count [expr {int(($target($domain) - $near_mean) / $cell_delay)}]
+    puts [format "%s near: %d groups at %.1f ps against %.1f, %d delay cells" $domain [llength $near] \
+      $near_mean $target($domain) $count]
+    if {$count <= 0} {
+      break
+    }
+    set previous [list $near_mean $count]
+    for {set i 0} {$i < $count} {incr i} {
+      set name clock_pad_[incr pad_count]
+      insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -net [[$root_input getNet] getName] \
+        -load_pins [get_pins [iterm_name $root_input]] -location [legal_point [expr {$x - 1}] [expr {$y + 1}]] \
+        -buffer_name $name -net_name ${name}_out
+      incr added
+    }
+    detailed_placement
+    estimate_clock_parasitics $::env(CTS_RC_LAYER)
+  }
+  puts "$domain near: $added delay cells in front of its root"
+}
+set arrivals [group_arrivals $groups]
 for {set pass 1} {$pass <= $::env(CLOCK_PAD_PASSES)} {incr pass} {
   set padded 0
   foreach group $groups {
@@ -485,24 +550,39 @@ for {set pass 1} {$pass <= $::env(CLOCK_PAD_PASSES)} {incr pass} {
 # 10's sign-off read the cfg_clk registers 270 ps ahead of the core_clk registers at FF,
 # and run 11's read the mac_clk registers 84 ps ahead, with header FIFO to P0 paths up to
 # 46 ps short of hold. Each of the two muxes' scan inputs gets delay cells until, in shift
-# mode, its domain's median register trails the core_clk median by the domain's lag. The
-# difference is measured with a clock on scan_clk that exists only in this loop.
+# mode, its domain trails core_clk by the domain's lag. The difference is measured with a
+# clock on scan_clk that exists only in this loop.
+# cfg_clk is measured at the medians, as in func. mac_clk is measured at the middle of its
+# range (first and 99th percentile), so that scan_clk's spread over both domains is the
+# smallest: in tree build t5 the mac_clk median lay 4 ps above its earliest register and
+# 23 ps below its latest, against 12 and 15 for core_clk.
 set mac_sinks {}
+set core_sinks {}
 dict for {group sinks} $group_sinks {
-  if {[lindex [dict get $group_domain $group] 0] eq "mac_clk"} {
-    lappend mac_sinks {*}$sinks
+  switch [lindex [dict get $group_domain $group] 0] {
+    mac_clk {lappend mac_sinks {*}$sinks}
+    core_clk {lappend core_sinks {*}$sinks}
   }
 }
-set core_below [expr {$core_median - [pin_arrival u_core_clk_mux/u_mux/Y]}]
-set shifted [list u_cfg_clk_mux $cfg_sinks $::env(CFG_CLOCK_LAG) u_mac_clk_mux $mac_sinks $::env(MAC_SHIFT_LAG)]
-foreach {mux sinks lag} $shifted {
-  set median [percentile [lmap pin $sinks {pin_arrival $pin}] 0.5]
-  set below($mux) [expr {$median - [pin_arrival $mux/u_mux/Y]}]
+proc arrival_point {pins point} {
+  set values [lmap pin $pins {pin_arrival $pin}]
+  set values [lsearch -all -inline -not -exact $values {}]
+  if {$point eq "median"} {
+    return [percentile $values 0.5]
+  }
+  return [expr {([percentile $values 0.01] + [percentile $values 0.99]) / 2}]
+}
+set core_mux [pin_arrival u_core_clk_mux/u_mux/Y]
+set shifted [list u_cfg_clk_mux $cfg_sinks $::env(CFG_CLOCK_LAG) median \
+  u_mac_clk_mux $mac_sinks $::env(MAC_SHIFT_LAG) midrange]
+foreach {mux sinks lag point} $shifted {
+  set below($mux) [expr {[arrival_point $sinks $point] - [pin_arrival $mux/u_mux/Y]}]
+  set core_below($mux) [expr {($point eq "median" ? $core_median : [arrival_point $core_sinks $point]) - $core_mux}]
 }
 create_clock -name flow_scan_probe -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks flow_scan_probe]
 set scan_pads 0
-foreach {mux sinks lag} $shifted {
+foreach {mux sinks lag point} $shifted {
   set domain [string range $mux 2 end-4]
   set mux_pin [get_pins $mux/u_mux/B1]
   set cell_delay $::env(CLOCK_PAD_DELAY)
@@ -511,13 +591,13 @@ foreach {mux sinks lag} $shifted {
   for {set pass 1} {$pass <= $::env(CLOCK_PAD_PASSES) + 1} {incr pass} {
     set core_input [pin_arrival u_core_clk_mux/u_mux/B1]
     set input [pin_arrival $mux/u_mux/B1]
-    set shift_lag [expr {$input + $below($mux) - $core_input - $core_below}]
+    set shift_lag [expr {$input + $below($mux) - $core_input - $core_below($mux)}]
     if {$previous ne ""} {
       set cell_delay [expr {max(($input - [lindex $previous 0]) / [lindex $previous 1], 5.0)}]
     }
     set count [expr {int(round(($lag - $shift_lag) / $cell_delay))}]
     puts [format "%s in shift: %.1f ps after core_clk (below the muxes %.1f and %.1f ps), %d delay cells" \
-      $domain $shift_lag $below($mux) $core_below $count]
+      $domain $shift_lag $below($mux) $core_below($mux) $count]
     if {$count <= 0 || $pass > $::env(CLOCK_PAD_PASSES)} {
       break
     }
