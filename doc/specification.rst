@@ -1271,7 +1271,16 @@ has three buffered levels:
      - ICGx4, BUFx8 or BUFx16f
      - up to 16 registers within 30 um, or one macro clock pin
 
-Every register is four buffers and a gate below its trunk. The parts are made
+Every register is four buffers and a gate below its trunk. An entry that lies
+within 90 um of the ``mac_clk`` trunk's first driver (x and y distance
+together), and nearer to it than half its distance to the distribution point,
+is left out of that domain's distribution and given one of its own from the
+trunk's start (a root, a branch driver and a tap, the same three levels), with
+BUFx2 delay cells in front of its root that bring those entries to the
+domain's target. Their groups are left out of the target's percentile. These are the
+ingress registers beside the mux on the left edge, which the distribution at
+the inside corner would reach only by running its wire back the trunk's way.
+The parts are made
 by splitting the entries, then the taps, then the branch drivers in halves
 across their longer spread, so a domain with 1,831 entries (``core_clk``) gets
 130 taps, 34 branch drivers and four root buffers. The root buffers stand side
@@ -1350,8 +1359,11 @@ what the estimate of the routed wire misses, mostly coupling. Skew is held
 within 60 ps at SS. In shift mode ``scan_clk`` reaches the three muxes' scan
 inputs from one net. Nothing there stands for the divider's path, and the
 ``mac_clk`` tree below its mux is shorter than the ``core_clk`` tree, so
-delay cells on the ``cfg_clk`` and ``mac_clk`` muxes' scan inputs bring their
-median registers 35 and 0 ps after the ``core_clk`` median. ``scan_clk``
+delay cells on the ``cfg_clk`` and ``mac_clk`` muxes' scan inputs bring the
+``cfg_clk`` median register 35 ps after the ``core_clk`` median, and the
+99th-percentile ``mac_clk`` register to at most the 99th-percentile ``core_clk``
+register. The late registers set the insertion, and the ``mac_clk`` median sits
+lower in its range than the ``core_clk`` median does. ``scan_clk``
 then reaches every chain register within the same 80 ps skew and 350 ps
 insertion as the functional clocks, through its port buffer (about 15 ps).
 The divider flop is on no chain and is clocked ahead of the ``core_clk`` tree

@@ -197,9 +197,10 @@ export CLOCK_PAD_PASSES = 3
 # divider's path is cells, so the lag shrinks by about 35 ps from SS to FF; at 20 ps the
 # cfg_clk registers would lead at FF.
 export CFG_CLOCK_LAG = 35
-# the middle of the mac_clk registers' range this much after that of the core_clk registers
-# in shift mode, where all three domains are one scan_clk and share its 80 ps of skew. At
-# 20 ps on the medians, run 15's latest mac_clk register reached 370.6 ps at SS in shift.
+# the 99th-percentile mac_clk register at most this much after the 99th-percentile core_clk
+# register in shift mode, where all three domains are one scan_clk and share its 80 ps of
+# skew and 350 ps of insertion. At 20 ps on the medians, run 15's latest mac_clk register
+# reached 370.6 ps at SS in shift.
 export MAC_SHIFT_LAG = 0
 export DIVIDER_FLOP = u_cfg_divider/state$$_SDFF_PP0_
 export DIVIDER_BUFFER = u_cfg_divider/u_buffer

@@ -236,7 +236,7 @@ foreach {mux distribution_point root_fanout near_distance} $::env(CLOCK_DISTRIBU
   set tap_of [build_distribution $domain $far_entries $root_point $net $root_fanout]
   if {[llength $near_entries] > 0} {
     set tap_of [dict merge $tap_of [build_distribution ${domain}_near $near_entries \
-      [list [expr {$x0 + 2.0}] $y0] $root 1]]
+      [list [expr {$x0 + 2.0}] $y0] $root [llength $near_entries]]]
   }
 
   # gates, ungated registers and macro pins on their taps
@@ -552,10 +552,10 @@ for {set pass 1} {$pass <= $::env(CLOCK_PAD_PASSES)} {incr pass} {
 # 46 ps short of hold. Each of the two muxes' scan inputs gets delay cells until, in shift
 # mode, its domain trails core_clk by the domain's lag. The difference is measured with a
 # clock on scan_clk that exists only in this loop.
-# cfg_clk is measured at the medians, as in func. mac_clk is measured at the middle of its
-# range (first and 99th percentile), so that scan_clk's spread over both domains is the
-# smallest: in tree build t5 the mac_clk median lay 4 ps above its earliest register and
-# 23 ps below its latest, against 12 and 15 for core_clk.
+# cfg_clk is measured at the medians, as in func. mac_clk is measured at the 99th
+# percentile and takes only as many cells as keep it at or under its lag, because its late
+# registers set scan_clk's insertion: in tree build t5 the mac_clk median lay 4 ps above
+# its earliest register and 23 ps below its latest, against 12 and 15 ps for core_clk.
 set mac_sinks {}
 set core_sinks {}
 dict for {group sinks} $group_sinks {
@@ -567,14 +567,11 @@ dict for {group sinks} $group_sinks {
 proc arrival_point {pins point} {
   set values [lmap pin $pins {pin_arrival $pin}]
   set values [lsearch -all -inline -not -exact $values {}]
-  if {$point eq "median"} {
-    return [percentile $values 0.5]
-  }
-  return [expr {([percentile $values 0.01] + [percentile $values 0.99]) / 2}]
+  return [percentile $values [expr {$point eq "median" ? 0.5 : 0.99}]]
 }
 set core_mux [pin_arrival u_core_clk_mux/u_mux/Y]
 set shifted [list u_cfg_clk_mux $cfg_sinks $::env(CFG_CLOCK_LAG) median \
-  u_mac_clk_mux $mac_sinks $::env(MAC_SHIFT_LAG) midrange]
+  u_mac_clk_mux $mac_sinks $::env(MAC_SHIFT_LAG) latest]
 foreach {mux sinks lag point} $shifted {
   set below($mux) [expr {[arrival_point $sinks $point] - [pin_arrival $mux/u_mux/Y]}]
   set core_below($mux) [expr {($point eq "median" ? $core_median : [arrival_point $core_sinks $point]) - $core_mux}]
@@ -595,7 +592,8 @@ foreach {mux sinks lag point} $shifted {
     if {$previous ne ""} {
       set cell_delay [expr {max(($input - [lindex $previous 0]) / [lindex $previous 1], 5.0)}]
     }
-    set count [expr {int(round(($lag - $shift_lag) / $cell_delay))}]
+    set count [expr {($lag - $shift_lag) / $cell_delay}]
+    set count [expr {$point eq "median" ? int(round($count)) : int(floor($count))}]
     puts [format "%s in shift: %.1f ps after core_clk (below the muxes %.1f and %.1f ps), %d delay cells" \
       $domain $shift_lag $below($mux) $core_below($mux) $count]
     if {$count <= 0 || $pass > $::env(CLOCK_PAD_PASSES)} {

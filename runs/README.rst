@@ -44,6 +44,7 @@ run                                            stage     WNS core/mac/cfg (ps)  
 `tree 3, t3 <tree3_shallow.rst>`__             grt       trees only, no repair    n/a      n/a       0        not run n/a
 `run 15 <run15_route.rst>`_                    sign-off  +49.1 (all clocks)       0.000    +4.8      0        0       25,930
 `tree 3, t4 <tree3_shallow.rst>`__             tree      trees only, no repair    n/a      n/a       not run  not run n/a
+`tree 3, t5 <tree3_shallow.rst>`__             tree      trees only, no repair    n/a      n/a       not run  not run n/a
 ============================================== ========= ======================== ======== ========= ======== ======= ==========
 
 In tree 2, builds 12 and 13, setup and hold are after the tree stage's own repair, at placement

@@ -146,3 +146,35 @@ The ``mac_clk`` median moved 21.1 ps earlier and its latest register only 2.6 ps
 spread grew to 57.2 ps on the estimate; the shift loop put 2 delay cells on its mux's
 scan input. The tail of ``mac_clk`` sets the ``scan_clk`` insertion in shift, and t4 has
 not been routed.
+
+t5, entries beside the mux on a near distribution
+-------------------------------------------------
+
+t4's ``clock_tree.rpt`` places the ``mac_clk`` tail: root buffer r1 at the notch's inside
+corner (170.7, 102.0 um) drove two branch drivers on the far left (11.5, 155.4 and 46.1,
+137.6 um), so taps 1 to 4, with 17 entries of the ingress beside the ``mac_clk`` mux on the
+left edge (1.8, 116.2 um), were clocked from the corner back along the trunk's way: 41 ps
+in r1's wire and 42 ps in the branch wire, taps at 250 to 267 ps against 197 to 215 ps for
+the other taps. Tap 5 (one entry at 103.9, 105.2 um) hung on the same branch driver, 58 um
+away, because the branch split halves the taps by count.
+
+t5 (commit 9deaf4f) takes an entry that lies within 90 um of the trunk's first driver, and
+nearer to it than half its distance to the distribution point, off the main distribution
+and gives those entries a distribution of their own (a root, a branch driver and a tap)
+from the trunk's start. Its root is padded to the domain's target by delay cells in front
+of it (the group padding then trims each group), and its groups are left out of the
+target's percentile. The ``mac_clk`` shift balance now aligns the middle of the
+``mac_clk`` range (first and 99th percentile) with that of ``core_clk`` rather than the
+medians. Built to the tree stage only::
+
+    core_clk: 17219 sinks, 283.3 to 310.5 ps, median 295.5, first to 99th percentile 286.1 to 307.8
+    mac_clk: 4059 sinks, 238.9 to 266.1 ps, median 243.1, first to 99th percentile 239.7 to 260.9
+    cfg_clk: 152 sinks, 296.2 to 329.9 ps, median 326.3, first to 99th percentile 296.2 to 329.8
+
+The 17 near entries (71 registers) sit on one tap at 199.2 ps behind three delay cells
+(the first pass moved their mean from 183.0 to 248.3 ps against a target of 261.4 ps), and
+their registers arrive at 250.7 to 256.6 ps. The other 16 taps arrive at 190.7 to 207.0
+ps. ``mac_clk`` spreads over 27.2 ps (t4: 57.2); its latest register is a padded group
+whose one delay cell overshot (29.0 ps). ``core_clk`` is unchanged. This build's shift
+loop used the medians (3 delay cells on the ``mac_clk`` mux's scan input, 2.1 ps after
+``core_clk``); the middle-of-range rule was first run in run 16.
