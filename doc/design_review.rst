@@ -28,7 +28,10 @@ one reviewer, who found G1 to G7. Release 1.1 replaced the H-tree with three buf
 levels below each trunk (root buffers at the distribution point, branch drivers and
 taps, in SLVT, with SLVT gate clones), routed the trunks and root nets first on M6 and
 M7, and measured ``scan_clk`` over the chain registers. That change was given with the
-requirements and the plan to one reviewer, who found H1 to H9. Each finding below has
+requirements and the plan to one reviewer, who found H1 to H9. Run 16 gave the
+``mac_clk`` entries beside its mux a distribution of their own from the trunk's start and
+set the ``mac_clk`` shift balance on its late registers, and that change was given with
+the requirements and the plan to one reviewer, who found I1 to I4. Each finding below has
 been fixed in the specification unless it is marked open.
 
 .. list-table::
@@ -741,3 +744,37 @@ been fixed in the specification unless it is marked open.
      - minor
      - The plan now says that the flow lifts ``HB4xp67`` for hold repair alone.
      - Every hold cell of run 15 is ``HB4xp67`` (cell-share script).
+   * - I1
+     - The near distribution replaces the trunk's and root net's wire by three BUFx2 delay
+       cells, about 65 ps at SS. Cells speed up at FF and wire does not, so the 71 near
+       registers would lead the rest of ``mac_clk`` at FF by an estimated 20 to 30 ps, in
+       both modes, while the tree stage reports SS only.
+     - serious
+     - Measure the near registers against the rest of ``mac_clk`` at FF on the routed
+       extraction, and pad the near root above the target by part of the SS to FF swing if
+       they lead by more than the domain's spread allows.
+     - Open until run 16's FF figures are read.
+   * - I2
+     - The shift loop rounds to the nearest delay cell (about 19 ps) and cannot take one
+       back, and the middle-of-range rule ended 7.7 ps late, which on t5's ranges puts the
+       latest ``mac_clk`` register about 10 ps after the latest ``core_clk`` register in
+       shift, near the 350 ps limit.
+     - serious
+     - Align the 99th-percentile registers and round down, so that ``mac_clk`` lands at
+       or under its lag.
+     - Fixed in the tree stage of run 16 (commit f4a54e4), whose shift figures are in
+       ``runs/run16_route.rst``.
+   * - I3
+     - The near entries are built with one branch driver per root and only the first near
+       root is padded, so more than four near taps would leave some roots unpadded.
+     - minor
+     - Build one near root for all near branch drivers.
+     - Fixed in commit f4a54e4. Run 16 has one near root, branch driver and tap.
+   * - I4
+     - The plan did not say how the near distance is measured or that near groups are left
+       out of the padding target, and the tree report counts the near root's delay cells
+       in the gate stage.
+     - minor
+     - State both in the plan. The report's stage split stays as it is and is read with
+       that in mind.
+     - Plan updated (Clock structure).

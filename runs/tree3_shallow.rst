@@ -163,18 +163,24 @@ nearer to it than half its distance to the distribution point, off the main dist
 and gives those entries a distribution of their own (a root, a branch driver and a tap)
 from the trunk's start. Its root is padded to the domain's target by delay cells in front
 of it (the group padding then trims each group), and its groups are left out of the
-target's percentile. The ``mac_clk`` shift balance now aligns the middle of the
-``mac_clk`` range (first and 99th percentile) with that of ``core_clk`` rather than the
-medians. Built to the tree stage only::
+target's percentile. Built to the tree stage only::
 
     core_clk: 17219 sinks, 283.3 to 310.5 ps, median 295.5, first to 99th percentile 286.1 to 307.8
     mac_clk: 4059 sinks, 238.9 to 266.1 ps, median 243.1, first to 99th percentile 239.7 to 260.9
     cfg_clk: 152 sinks, 296.2 to 329.9 ps, median 326.3, first to 99th percentile 296.2 to 329.8
 
-The 17 near entries (71 registers) sit on one tap at 199.2 ps behind three delay cells
-(the first pass moved their mean from 183.0 to 248.3 ps against a target of 261.4 ps), and
-their registers arrive at 250.7 to 256.6 ps. The other 16 taps arrive at 190.7 to 207.0
-ps. ``mac_clk`` spreads over 27.2 ps (t4: 57.2); its latest register is a padded group
-whose one delay cell overshot (29.0 ps). ``core_clk`` is unchanged. This build's shift
-loop used the medians (3 delay cells on the ``mac_clk`` mux's scan input, 2.1 ps after
-``core_clk``); the middle-of-range rule was first run in run 16.
+The 17 near entries (71 registers) sit on one tap at 199.2 ps behind three delay cells,
+and their registers arrive at 250.7 to 256.6 ps. (In the padding loop, which reads with
+the SDC's derates, the first pass moved their mean from 183.0 to 248.3 ps against a target
+of 261.4 ps.) The other 16 taps arrive at 190.7 to 207.0 ps. ``mac_clk`` spreads over
+27.2 ps (t4: 57.2), and its latest register is a padded group whose one delay cell
+overshot (29.0 ps). ``core_clk`` is unchanged.
+
+This build's shift loop still aligned the medians (3 delay cells on the ``mac_clk`` mux's
+scan input, 2.1 ps after ``core_clk``). The ``mac_clk`` median lies 4 ps above its
+earliest register and 23 ps below its latest, against 12 and 15 ps for ``core_clk``, so
+aligned medians put the latest ``mac_clk`` register about 8 ps after the latest
+``core_clk`` register in shift. A rule on the middle of each range (commit 9deaf4f),
+rounded to the nearest cell, ended 7.7 ps late in the first tree stage of run 16, which
+was stopped there. Run 16 (commit f4a54e4) brings the 99th-percentile ``mac_clk``
+register to at most the 99th-percentile ``core_clk`` register and rounds down.
