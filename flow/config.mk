@@ -271,9 +271,11 @@ export ECO_HOLD_ROUNDS = 4
 # functional session cannot time again
 export ECO_SHIFT_CELL_DELAY = 30
 export ECO_SETUP_ITERATIONS = 50
-# the ECO's router reworks only the new wires and the spots that the main route left, whose
-# count stayed flat from the seventh pass on, so it stops after eight passes
-export ECO_ROUTE_ITERATIONS = 8
+# the ECO's router reworks only the new wires and the spots that the main route left. Eight
+# passes served until run 16, whose route ran again after DRT-1231 from 960 markers and
+# still had 68 after its eighth pass (69, 69, 68, 68 over the last four), so it may take up
+# to 20; it stops at the first pass without a marker
+export ECO_ROUTE_ITERATIONS = 20
 # routes of the ECO, each after the nets of pins without an access point lose their wires
 export ECO_ROUTE_ATTEMPTS = 3
 

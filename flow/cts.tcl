@@ -615,6 +615,12 @@ foreach {mux sinks lag point} $shifted {
 }
 delete_clock [get_clocks flow_scan_probe]
 
+# supplies of the delay cells
+# The prewire stage makes the cells on the trunk nets dont_touch, and later global_connect
+# calls pass them by, so run 16's first delay cell in front of the near root reached
+# sign-off with its VDD and VSS pins on no net.
+global_connect
+
 # divided clock
 # The divider's output runs from the flop through an inverter to the buffer that defines
 # cfg_clk, so hold repair takes it for data and once put three delay cells, 250 ps, into
