@@ -625,7 +625,8 @@ been fixed in the specification unless it is marked open.
        difference at SS and FF.
      - Open. With the lag at 35 ps on the SS estimate, run 15's extraction puts the
        ``cfg_clk`` median 22.2 ps after the ``core_clk`` median at SS and 25.8 ps ahead of
-       it at FF, so the lag shrinks by 48 ps from SS to FF (H4).
+       it at FF, so the lag shrinks by 48 ps from SS to FF (H4). Run 16's extraction:
+       25.4 ps after at SS, 22.0 ps ahead at FF (medians).
    * - G4
      - The padding is still sized on the placement estimate, the clock nets are not held
        to the estimated layers, and BUFx2 padding balanced at SS is 10 to 15 ps off per
@@ -636,7 +637,7 @@ been fixed in the specification unless it is marked open.
      - Open, no second padding pass. Tree 3's global-route probe spread the ``core_clk``
        registers from 242.3 (first percentile) to 289.0 ps at SS and from 174.0 to 211.7 ps
        at FF, and run 15's extraction by 42.4 ps at SS and at FF, within the 60 ps that the
-       plan holds.
+       plan holds. Run 16's final extraction: 44.2 ps at SS, 39.1 ps at FF.
    * - G5
      - The note does not say whether ``mac_clk`` gets the node buffers too, and reports
        clock slew at FF only.
@@ -710,6 +711,7 @@ been fixed in the specification unless it is marked open.
      - The lag is 35 ps at SS, and the difference is reported at SS and FF.
      - Open. Tree 3 at 20 ps: +4.6 ps at SS and -36.0 ps at FF on global-route
        parasitics. Run 15 at 35 ps, extracted: +22.2 ps at SS and -25.8 ps at FF (medians).
+       Run 16: +25.4 and -22.0 ps.
    * - H5
      - The hold budget of 2,200 um² is not 10% of the standard-cell area (about
        1,350 um²), and macro buffers padded to the 90th percentile need about three
@@ -753,7 +755,10 @@ been fixed in the specification unless it is marked open.
      - Measure the near registers against the rest of ``mac_clk`` at FF on the routed
        extraction, and pad the near root above the target by part of the SS to FF swing if
        they lead by more than the domain's spread allows.
-     - Open until run 16's FF figures are read.
+     - Measured in run 16. On the tree stage's estimate the near registers trail the
+       other ``mac_clk`` registers' median by 12.7 ps at SS and lead it by 13.9 ps at FF.
+       On the final extraction ``mac_clk`` spreads by 32.8 ps at SS and 36.5 ps at FF, and
+       ``scan_clk`` by 64.7 ps at FF (clock script), so the near root keeps its padding.
    * - I2
      - The shift loop rounds to the nearest delay cell (about 19 ps) and cannot take one
        back, and the middle-of-range rule ended 7.7 ps late, which on t5's ranges puts the
@@ -762,8 +767,9 @@ been fixed in the specification unless it is marked open.
      - serious
      - Align the 99th-percentile registers and round down, so that ``mac_clk`` lands at
        or under its lag.
-     - Fixed in the tree stage of run 16 (commit f4a54e4), whose shift figures are in
-       ``runs/run16_route.rst``.
+     - Fixed in the tree stage of run 16 (commit f4a54e4). On its final layout
+       ``scan_clk`` reaches the chain flops at 287.6 to 337.2 ps at SS, the latest one a
+       ``core_clk`` register (clock script, ``runs/run16_route.rst``).
    * - I3
      - The near entries are built with one branch driver per root and only the first near
        root is padded, so more than four near taps would leave some roots unpadded.

@@ -137,3 +137,144 @@ At SS the latest chain flop is now a ``core_clk`` one. At FF the two delay cells
 ``mac_clk`` mux's scan input, set at SS, shrink with the cells of the near path, and the
 ``mac_clk`` chains start with the ``cfg_clk`` ones, 64.7 ps before the latest
 ``core_clk`` chain flop.
+
+ECO
+---
+
+On the extracted route the ECO read setup +26.6 ps and hold -8.0 ps (run 15: +48.9 and
+-18.5), and the shift-mode session listed 352 endpoints short of hold in shift. The
+upstream rounds gave 337, 6, 2 and 1 endpoints a delay cell each, 51 shift-short
+endpoints got theirs, and the test enable root was split in four. The reroute of 782
+nets went 879 and 97 violations in its first two passes and then stopped in the third
+with DRT-1231 on a scan enable pin (``u_header_fifo/entry_data[2775]``'s SE), so the
+stage took that net's wires off and ran the route again, as it is written to. That second
+route started from 960 violations and ended its eight passes (``ECO_ROUTE_ITERATIONS``)
+at 68::
+
+    [INFO DRT-0199]   Number of violations = 960.
+    [INFO DRT-0199]   Number of violations = 167.
+    [INFO DRT-0199]   Number of violations = 121.
+    [INFO DRT-0199]   Number of violations = 77.
+    [INFO DRT-0199]   Number of violations = 69.
+    [INFO DRT-0199]   Number of violations = 69.
+    [INFO DRT-0199]   Number of violations = 68.
+    [INFO DRT-0199]   Number of violations = 68.
+
+The 68 markers (35 shorts, 18 end-of-line keep-outs, 9 spacing, 5 end-of-line spacing,
+one cut spacing) lie on M2 to M4 in a band from about x 110 to 215 um and y 80 to 110 um,
+between the descriptor banks and the notch, on nets of the new delay cells and their
+neighbours. The stage has no rule that fails on markers left after its passes, so it
+saved the database, and the ECO ended at setup +26.3 ps and hold +4.9 ps on its own
+extraction, in 4,986 s (run 15: 2,532 s). Final and GDS followed.
+
+Own scripts
+-----------
+
+The clock script on the final layout and its extraction (nominal), before ``signoff run``
+had ended::
+
+    core_clk  SS  func    17216     276.7     320.9     44.2     320.9    80   350 spef      pass
+    cfg_clk   SS  func      152     290.5     323.9     33.4     323.9    80   420 spef      pass
+    mac_clk   SS  func     4059     235.0     267.8     32.8     267.8    80   350 spef      pass
+    core_clk  TT  func    17216     227.0     261.9     34.9     261.9    80   350 spef      pass
+    cfg_clk   TT  func      152     211.3     242.2     30.9     242.2    80   420 spef      pass
+    mac_clk   TT  func     4059     183.2     214.9     31.7     214.9    80   350 spef      pass
+    core_clk  FF  func    17216     196.2     235.3     39.1     235.3    80   350 spef      pass
+    cfg_clk   FF  func      152     167.6     197.0     29.4     197.0    80   420 spef      pass
+    mac_clk   FF  func     4059     150.2     186.7     36.5     186.7    80   350 spef      pass
+    scan_clk  SS  shift   21317     287.6     337.2     49.6     337.2    80   350 spef      pass
+    scan_clk  TT  shift   21317     221.9     274.3     52.4     274.3    80   350 spef      pass
+    scan_clk  FF  shift   21317     180.0     244.7     64.7     244.7    80   350 spef      pass
+    clock_report: pass
+
+Every row passes, ``scan_clk`` in shift included: its latest chain flop at SS is the
+latest ``core_clk`` register (``u_header_rewriter/s4_header[583]``, behind delay cells),
+and at FF its spread runs from the ``mac_clk`` chains to that register. The cell-share
+script::
+
+    SLVT cells (4090 of 91826)                4.45%        25% pass
+    hold buffer area (8125 cells)             5.46%        10% pass
+    macro 0.49%, shift 2.73%, divided 0.13%, other 2.12%
+    utilization over the die L               58.09%        68% pass
+
+Sign-off
+--------
+
+``SIGNOFF_ARGS=--record make signoff`` ran at commit f4a54e4 (with the two clock slew rows
+taken off the pending list), and ``signoff run`` ended::
+
+    SIGNOFF FAIL alphorn_rsc (not signed off): 25 passed; failed: grid, ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Both failures are one cell, the first delay cell in front of the near ``mac_clk`` root::
+
+    grid  pins  2 supply pins are on no net of their kind (global_connect ties cells that were added late): clock_pad_111041/VDD, clock_pad_111041/VSS
+    ir    run   the current of clock_pad_111041 cannot be counted, since their supply pins are on no supply net
+
+The tree stage inserted it after its own ``global_connect``, and the prewire stage made it
+dont_touch with the other cells on the trunk net, so every later ``global_connect``
+passed it by (``[WARNING ODB-0383] clock_pad_111041 is marked do not touch and will be
+skipped in global connections``). The other delay cells are not on a trunk net and were
+connected later. Commit 8166259 calls ``global_connect`` at the end of the tree stage; it
+has not been run. The IR drop was therefore not measured on this layout.
+
+The clocks check passes: clock slew 52.1 ps at worst at TT of 21,414 pins (run 15: 71.4 ps
+on one pin), and port skew in every domain (``mac_clk`` 21.5 ps against 64 at SS).
+Routing, DRC (the deck ran on 116 of the die's 580 windows) and LVS pass with the 68
+router markers in place. Worst slack (ps), every endpoint met::
+
+    mode   corner   setup          hold
+    func   SS       +26.3          +9.3
+    func   TT       +185.8         +9.0
+    func   FF       +237.0         +4.9
+    shift  SS       +2,976.9       +9.3
+    shift  TT       +3,175.6       +9.0
+    shift  FF       +3,279.4       +4.9
+
+Slew and capacitance, equivalence, the RTL check, gate-level simulation, crossings, SDC,
+exceptions, mutants, coverage and power (127.7 mW, estimate) pass. Cell area is
+15,184.5 um2 (run 15: 15,255.7), and ``runs/signoff.csv`` now holds run 16's figures.
+
+.. image:: run16_clock_tree.png
+   :width: 480
+
+.. image:: run16_layout.png
+   :width: 480
+
+Before and after
+----------------
+
+=================================== ===================== =====================
+figure                              run 15                run 16
+=================================== ===================== =====================
+setup, func SS                      +49.1 ps              +26.3 ps
+hold, func SS/TT/FF                 +14.6/+9.8/+4.8       +9.3/+9.0/+4.9
+hold, shift SS/TT/FF                +8.3/+9.8/+4.8        +9.3/+9.0/+4.9
+hold-buffer area                    6.14% (9,179)         5.46% (8,125)
+SLVT share                          4.15%                 4.45%
+overflow at global route            0                     0
+router markers after the ECO        0                     68
+clock slew, worst pin at TT         71.4 ps               52.1 ps
+core_clk insertion / skew, SS       324.0 / 42.5 ps       320.9 / 44.2 ps
+mac_clk insertion / skew, SS        318.2 / 58.7 ps       267.8 / 32.8 ps
+cfg_clk insertion / skew, SS        323.5 / 34.1 ps       323.9 / 33.4 ps
+scan_clk insertion, SS              370.8 ps              337.2 ps
+scan_clk skew, FF                   92.7 ps               64.7 ps
+static IR drop, VDD                 1.56%                 not measured
+cell area                           15,255.7 um2          15,184.5 um2
+power (estimate)                    127.8 mW              127.7 mW
+detailed route time                 5,041 s               5,331 s
+ECO time                            2,532 s               4,986 s
+sign-off verdict                    FAIL (clocks: one     FAIL (grid, ir: one
+                                    pin)                  cell's supplies)
+=================================== ===================== =====================
+
+What this run leaves open
+-------------------------
+
+- One delay cell without supplies (grid, ir). Fixed in commit 8166259, not run.
+- 68 router markers after the ECO's second route. Commit 8166259 lets the ECO's route
+  take up to 20 passes; not run. Sign-off's routing, sampled DRC and LVS passed with them,
+  so they stand as a weakness of this layout until a route ends without one.
+- ``cfg_clk`` leads ``core_clk`` by 22.0 ps at FF (G3, H4).
+- ``make signoff`` from a clean checkout, ``make views`` and the integration notes for
+  this structure have not been run.
