@@ -197,6 +197,11 @@ script::
     macro 0.49%, shift 2.73%, divided 0.13%, other 2.12%
     utilization over the die L               58.09%        68% pass
 
+Scan shift passes (16 chains, 2,930 shifts), and so does the four-state reset check. These
+four own scripts were run on the final files beside ``make signoff``, whose own sequence
+repeats them after ``signoff run``; that sequence had not ended when this record was
+written.
+
 Sign-off
 --------
 
