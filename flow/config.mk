@@ -278,6 +278,11 @@ export ECO_SETUP_ITERATIONS = 50
 export ECO_ROUTE_ITERATIONS = 20
 # routes of the ECO, each after the nets of pins without an access point lose their wires
 export ECO_ROUTE_ATTEMPTS = 3
+# rounds in which the nets of the markers that the ECO route left lose their wires and are
+# routed again, and the passes of each (run 16's 68 markers cleared in the fourth pass of
+# such a round, run outside the flow in 49 minutes)
+export ECO_MEND_ROUNDS = 2
+export ECO_MEND_ITERATIONS = 30
 
 # views
 # one corner a session, because a view written with several loaded takes the slow corner's

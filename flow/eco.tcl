@@ -348,46 +348,107 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # The ECO route of run 10 stopped in its third pass with DRT-1231 on a flop's D pin whose
 # net it had not been given. Such a net loses its wires too, and the route runs again; the
 # pin's name is read from this session's log, since the error carries only its code.
-set log_file ""
+set ::eco_log_file ""
 if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
-  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  set ::eco_log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 }
-for {set attempt 1} 1 {incr attempt} {
-  if {![catch {
-    detailed_route -output_drc $reports/eco_drc.rpt \
-      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -or_seed 7 -verbose 1
-  } message]} {
-    break
-  }
-  set pins {}
-  if {[string match *DRT-1231* $message] && $attempt < $::env(ECO_ROUTE_ATTEMPTS) && [file readable $log_file]} {
-    set file [open $log_file]
-    foreach line [split [read $file] \n] {
-      if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-        lappend pins $pin
+proc route_eco {iterations} {
+  set block [ord::get_db_block]
+  set log_file $::eco_log_file
+  for {set attempt 1} 1 {incr attempt} {
+    if {![catch {
+      detailed_route -output_drc $::env(BUILD)/reports/eco_drc.rpt \
+        -droute_end_iter $iterations -or_seed 7 -verbose 1
+    } message]} {
+      break
+    }
+    set pins {}
+    if {[string match *DRT-1231* $message] && $attempt < $::env(ECO_ROUTE_ATTEMPTS) && [file readable $log_file]} {
+      set file [open $log_file]
+      foreach line [split [read $file] \n] {
+        if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+          lappend pins $pin
+        }
+      }
+      close $file
+    }
+    set nets {}
+    foreach pin [lsort -unique $pins] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
       }
     }
-    close $file
-  }
-  set nets {}
-  foreach pin [lsort -unique $pins] {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
+    if {[llength $nets] == 0} {
+      error "eco: detailed route failed ($message), attempt $attempt"
+    }
+    foreach net $nets {
+      puts "eco: DRT-1231 on [$net getName], its wires are taken off and the route runs again"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
-  if {[llength $nets] == 0} {
-    error "eco: detailed route failed ($message), attempt $attempt"
+}
+route_eco $::env(ECO_ROUTE_ITERATIONS)
+# Markers that the route left: their nets lose their wires and are routed again, a round at
+# a time. Run 16's ECO route ended at 68 markers (69, 69, 68, 68 over its last passes); the
+# same steps on that database, outside the flow, went 534, 25, 10, 0 and left no antenna
+# violation. Prewired trunk nets (dont_touch) and supply nets keep their wires.
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  if {![file exists $report]} {
+    error "eco: no DRC report $report from the route"
   }
-  foreach net $nets {
-    puts "eco: DRT-1231 on [$net getName], its wires are taken off and the route runs again"
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net $name from the route's DRC report"
+      }
+      if {[$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+      }
+      dict set nets $name $net
+    }
+  }
+  close $file
+  return $nets
+}
+proc count_markers {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+for {set round 1} {$round <= $::env(ECO_MEND_ROUNDS)} {incr round} {
+  set count [count_markers $reports/eco_drc.rpt]
+  if {$count == 0} {
+    break
+  }
+  set nets [marker_nets $reports/eco_drc.rpt]
+  puts "eco: mend round $round, $count markers, [dict size $nets] nets lose their wires"
+  if {[dict size $nets] == 0} {
+    break
+  }
+  global_route -start_incremental
+  dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
+  global_route -end_incremental
+  route_eco $::env(ECO_MEND_ITERATIONS)
 }
+puts "eco: [count_markers $reports/eco_drc.rpt] markers after the route"
 mend_antennas
 check_placement -verbose
 save_stage
