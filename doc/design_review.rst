@@ -660,7 +660,11 @@ been fixed in the specification unless it is marked open.
        the marker back 4 um lower, so the cause stays open. A routing blockage in the
        channel along the notch edge is next. Run 14 closes M2 and M3 in the channels
        between the rows' ends and the notch's inner edges before the first route, and its
-       detailed route and ECO left no marker.
+       detailed route and ECO left no marker. Open again: in runs 16 and 17 the ECO's
+       route stopped with DRT-1231 on one scan enable pin, and the route after it ended
+       at 68 and 87 markers on M2 to M4, 36 of run 17's within 8 um of the ``mac_clk``
+       root buffers by the notch's inner corner; rerouting their nets in two rounds
+       (commit d97a038) reproduced 87 (``runs/run17_release.rst``).
    * - G7
      - The ECO's shift rule was relaxed from room for one cell more than needed to the
        cells' charge plus 10 ps, without a reason, which falls short at three cells under
