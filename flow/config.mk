@@ -271,18 +271,31 @@ export ECO_HOLD_ROUNDS = 4
 # functional session cannot time again
 export ECO_SHIFT_CELL_DELAY = 30
 export ECO_SETUP_ITERATIONS = 50
-# the ECO's router reworks only the new wires and the spots that the main route left. Eight
-# passes served until run 16, whose route ran again after DRT-1231 from 960 markers and
-# still had 68 after its eighth pass (69, 69, 68, 68 over the last four), so it may take up
-# to 20; it stops at the first pass without a marker
+# passes of the ECO's route, which stops at the first pass without a marker. Routing only
+# the new wires and the spots that the main route left, run 16's route ran again after
+# DRT-1231 from 960 markers and still had 68 after its eighth pass (69, 69, 68, 68 over the
+# last four); the main route of runs 16 and 17, over every net, ended clean in its eighth
 export ECO_ROUTE_ITERATIONS = 20
 # routes of the ECO, each after the nets of pins without an access point lose their wires
 export ECO_ROUTE_ATTEMPTS = 3
 # rounds in which the nets of the markers that the ECO route left lose their wires and are
 # routed again, and the passes of each (run 16's 68 markers cleared in the fourth pass of
-# such a round, run outside the flow in 49 minutes)
-export ECO_MEND_ROUNDS = 2
-export ECO_MEND_ITERATIONS = 30
+# such a round, run outside the flow in 49 minutes; in run 17 two rounds of 30 passes
+# each took 85 minutes and both ended at the 87 markers that they started from)
+export ECO_MEND_ROUNDS = 1
+export ECO_MEND_ITERATIONS = 20
+# After the ECO's global route every signal net that is not prewired loses its wires and
+# is routed again on its global route, so that the ECO route is a whole route as the main
+# route is; clock and prewired nets keep theirs.
+export ECO_ROUTE_ALL = 1
+# halo in um of the hard placement blockages around the prewired cells while the ECO's new
+# cells are legalised (run 17: two delay cells within 3 um of the mac_clk roots, whose nets
+# were shorted there)
+export ECO_PREWIRE_HALO = 5
+# After the whole route, hold is read on the ECO's own extraction; if it is below the limit
+# (ps), endpoints below the margin (ps) get delay cells and their nets an incremental route.
+export ECO_ROUTE_HOLD_LIMIT = 0
+export ECO_ROUTE_HOLD_MARGIN = 2
 
 # views
 # one corner a session, because a view written with several loaded takes the slow corner's

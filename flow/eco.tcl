@@ -12,7 +12,10 @@ set reports $::env(BUILD)/reports
 
 # parasitics of the routed wires
 proc extract {} {
-  define_process_corner -ext_model_index 0 X
+  if {![info exists ::extract_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extract_corner X
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(BUILD)/eco.spef
   write_spef $spef
@@ -96,6 +99,89 @@ proc mend_hold_upstream {rounds margin} {
   set_dont_use $hold_cell
 }
 
+# Keep-outs around the prewired cells while the ECO's new cells are legalised. The prewire
+# stage's wires are fixed and come down to these cells' pins; in run 17, 36 of the ECO
+# route's 87 markers lay within 8 um of the mac_clk root buffers, and the nets of two delay
+# cells placed within 3 um of them were shorted there. The keep-outs are hard placement
+# blockages of the halo around each such cell, clipped to the core, and they are removed
+# again after the legalisation.
+proc prewire_keepouts {halo} {
+  set block [ord::get_db_block]
+  set keepouts {}
+  if {$halo <= 0} {
+    return $keepouts
+  }
+  set margin [ord::microns_to_dbu $halo]
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend keepouts [odb::dbBlockage_create $block \
+      [expr {max([$box xMin] - $margin, [$core xMin])}] [expr {max([$box yMin] - $margin, [$core yMin])}] \
+      [expr {min([$box xMax] + $margin, [$core xMax])}] [expr {min([$box yMax] + $margin, [$core yMax])}]]
+  }
+  return $keepouts
+}
+
+# Only new and resized cells move. In run 12 the legalisation moved neighbours too, and
+# the new route of their nets took 40 long nets more than 10 fF higher. The keep-outs
+# around the prewired cells stand only through the legalisation.
+proc legalise_new_cells {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set keepouts [prewire_keepouts $::env(ECO_PREWIRE_HALO)]
+  puts "eco: [llength $keepouts] keep-outs of $::env(ECO_PREWIRE_HALO) um around prewired cells"
+  set failed [catch {detailed_placement} message]
+  foreach keepout $keepouts {
+    odb::dbBlockage_destroy $keepout
+  }
+  if {$failed} {
+    puts "eco: LEGALISATION WITH KEEP-OUTS FAILED ($message), legalised again without them"
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# cells as they stand: location and master by name
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+# non-supply nets on cells that are new, moved or resized since the states given
+proc touched_nets {before} {
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
 proc iterm_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
@@ -169,10 +255,7 @@ if {!$repair && [dict size $marker_nets] == 0} {
 }
 
 # cells as routed
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [cell_states]
 
 # repair on extracted parasitics
 # Setup repair on run 8's routed database stopped at its first move with RSZ-0074 (the
@@ -295,21 +378,7 @@ if {$repair && [catch {
       -net_name test_enable_root_part$index
   }
   puts "eco: test enable root split into $index parts"
-  # Only new and resized cells move. In run 12 the legalisation moved neighbours too, and
-  # the new route of their nets took 40 long nets more than 10 fF higher.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalise_new_cells $before
 } message]} {
   puts "eco: REPAIR FAILED after [expr {[clock seconds] - $started}] s: $message"
   puts "eco: the routed database goes on unrepaired"
@@ -320,20 +389,7 @@ puts "eco: repair took [expr {[clock seconds] - $started}] s"
 
 # Wires of every net on a new, moved or resized cell are taken off, so that the router
 # connects them again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set touched [touched_nets $before]
 dict for {name net} $marker_nets {
   dict set touched $name $net
 }
@@ -345,6 +401,25 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# Every other signal net loses its wires too and is routed again on its global route, as
+# in the main route, which ended without a marker in runs 16 and 17. Routing only the
+# touched nets and the main route's markers left 68 markers in run 16 and 87 in run 17,
+# which rounds of rerouting their nets did not remove. Clock, supply and prewired nets
+# keep their wires, so the tree's routes do not change.
+if {$::env(ECO_ROUTE_ALL)} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "eco: the wires of $count further signal nets are taken off, their global routes kept"
+}
 # The ECO route of run 10 stopped in its third pass with DRT-1231 on a flop's D pin whose
 # net it had not been given. Such a net loses its wires too, and the route runs again; the
 # pin's name is read from this session's log, since the error carries only its code.
@@ -445,7 +520,7 @@ for {set round 1} {$round <= $::env(ECO_MEND_ROUNDS)} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental -congestion_report_file $reports/congestion_mend_$round.rpt
   route_eco $::env(ECO_MEND_ITERATIONS)
 }
 puts "eco: [count_markers $reports/eco_drc.rpt] markers after the route"
@@ -456,6 +531,47 @@ save_stage
 extract
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Hold after the whole route
+# The whole route changes every signal net's parasitics a little, so hold is read again on
+# the ECO's own extraction. If an endpoint is then short of the limit given, the endpoints
+# below the margin get delay cells as in the repair above (functional mode only, since the
+# session loads only that mode), and their nets an incremental route.
+proc mend_hold_after_route {limit margin} {
+  set block [ord::get_db_block]
+  set reports $::env(BUILD)/reports
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$hold >= $limit} {
+    puts "eco: hold $hold ps after the route, no further delay cells"
+    return 0
+  }
+  puts "eco: hold $hold ps after the route, endpoints below $margin ps get delay cells"
+  set before [cell_states]
+  remove_fillers
+  global_route -start_incremental
+  mend_hold_upstream $::env(ECO_HOLD_ROUNDS) $margin
+  legalise_new_cells $before
+  set touched [touched_nets $before]
+  puts "eco: rerouting [dict size $touched] nets after the second hold repair"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+  route_eco $::env(ECO_ROUTE_ITERATIONS)
+  puts "eco: [count_markers $reports/eco_drc.rpt] markers after the second hold repair's route"
+  return 1
+}
+if {[mend_hold_after_route $::env(ECO_ROUTE_HOLD_LIMIT) $::env(ECO_ROUTE_HOLD_MARGIN)]} {
+  mend_antennas
+  check_placement -verbose
+  save_stage
+  extract
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 # The ECO's new route can cost setup on nets that it did not mean to change (run 12: 40
 # long nets), so a result that misses setup by more than the routed database did is
