@@ -270,9 +270,15 @@ The block assumes that the top's M8 straps of each supply run horizontally
 across it at a pitch of 20 um, and that the supply is fed at each crossing of
 those straps with the M7 straps. A wider pitch needs a new analysis of the
 block. The static IR drop limit of 2% per rail is shared between the levels,
-since their drops add. The block takes 1% (7 mV at the typical 0.70 V), and
-leaves 1% to the top's grid down to the M8 straps. No IR analysis of the block
-has been run yet.
+since their drops add. The plan gives the block 1% (7 mV at the typical 0.70 V),
+and leaves 1% to the top's grid down to the M8 straps. The sign-off run's static
+analysis of run 17, with the supply fed along every M7 strap (its default where no
+feed points are given), the specification's macro powers and the workload's
+activity, gave 1.56% (10.9 mV) on VDD and 1.52% (10.6 mV) on VSS, both at the state
+RF ``u_pipeline/g_state_file[1]`` (estimate). That is over the block's 1% share, so
+as built the top's grid has about 0.44% left down to the M8 straps, not 1%, and
+feeding only at the assumed crossings would add to the block's drop; no analysis
+with those feed points has been run.
 
 The macros are taken at these powers, with the cell power from the workload
 run of the testbench.
