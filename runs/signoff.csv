@@ -7,11 +7,11 @@ alphorn_rsc,core_area_um2,53637.4
 alphorn_rsc,die_area_um2,54663.6
 alphorn_rsc,excepted_endpoints,1872
 alphorn_rsc,exceptions,16
-alphorn_rsc,hold_slack_ns,0.004992
+alphorn_rsc,hold_slack_ns,0.004154
 alphorn_rsc,max_delays_ns,1
 alphorn_rsc,period_ns,1
-alphorn_rsc,power_mw,127.697
-alphorn_rsc,setup_slack_ns,0.026104
+alphorn_rsc,power_mw,127.693
+alphorn_rsc,setup_slack_ns,0.031585
 alphorn_rsc,synth_cells,77115
 alphorn_rsc,timed_endpoints,93372
-alphorn_rsc,wire_length_um,938051
+alphorn_rsc,wire_length_um,938068
