@@ -493,8 +493,8 @@ been fixed in the specification unless it is marked open.
      - The clone script writes a map from each clone to its gate, and
        equivalence runs with clones of one gate merged back.
      - Partly covered. Run 14's sign-off rtl check passed on the routed netlist (120 of
-       66,256 compare points on random cycles). The clone mutant has not been run and stays
-       open.
+       66,256 compare points on random cycles), and so did run 18's (the same 120 points).
+       The clone mutant has not been run and stays open.
    * - D5
      - ``cfg_clk`` arrives 1.0 to 42.4 ps after ``core_clk`` in tree build 2,
        outside the planned 0 to 40 ps, and the divider's tap (the trunk's first
@@ -560,7 +560,8 @@ been fixed in the specification unless it is marked open.
        a further 37 ps between global routing and extraction on the emit buffer.
      - minor
      - Require the charge plus the margin that global routing loses.
-     - Open, not measured apart. Setup is met at every corner in runs 13 and 14.
+     - Open, not measured apart. Setup is met at every corner in runs 13, 14 and 18
+       (run 18: +31.6 ps at SS).
    * - F3
      - Shift-mode hold is mended only at global routing, never after routing, and the
        typical corner is never loaded, while setup repair after routing can speed up the
@@ -606,7 +607,10 @@ been fixed in the specification unless it is marked open.
        extracted route ``core_clk`` arrives at 281.4 to 323.8 ps, ``mac_clk`` at 259.5 to
        318.0 and ``cfg_clk`` at 289.4 to 323.5 at SS, nominal (run 14: 409.3 to 479.6 and
        436.3 to 485.3). ``scan_clk`` in shift still reaches 370.6 ps at SS, which stands in
-       the pending list (``runs/run15_route.rst``).
+       the pending list (``runs/run15_route.rst``). Closed for ``scan_clk`` by run 16's
+       ``mac_clk`` shift balance; in run 18, the release 1.1 layout, every domain is within
+       350 ps at every corner (SS: ``core_clk`` 320.7, ``mac_clk`` 267.6, ``scan_clk``
+       337.0 ps, clock script).
    * - G2
      - The H-tree is drawn over the die's bounding box, but the die is an L, so the branch
        points of the upper right quadrant fall in the notch, and others on macros.
@@ -626,7 +630,9 @@ been fixed in the specification unless it is marked open.
      - Open. With the lag at 35 ps on the SS estimate, run 15's extraction puts the
        ``cfg_clk`` median 22.2 ps after the ``core_clk`` median at SS and 25.8 ps ahead of
        it at FF, so the lag shrinks by 48 ps from SS to FF (H4). Run 16's extraction:
-       25.4 ps after at SS, 22.0 ps ahead at FF (medians).
+       25.4 ps after at SS, 22.0 ps ahead at FF (medians), the same in run 17, whose tree
+       and route run 18 repeats; ``cfg_clk`` reaches its latest register at 323.8 ps at SS
+       in run 18, against 420.
    * - G4
      - The padding is still sized on the placement estimate, the clock nets are not held
        to the estimated layers, and BUFx2 padding balanced at SS is 10 to 15 ps off per
@@ -637,7 +643,8 @@ been fixed in the specification unless it is marked open.
      - Open, no second padding pass. Tree 3's global-route probe spread the ``core_clk``
        registers from 242.3 (first percentile) to 289.0 ps at SS and from 174.0 to 211.7 ps
        at FF, and run 15's extraction by 42.4 ps at SS and at FF, within the 60 ps that the
-       plan holds. Run 16's final extraction: 44.2 ps at SS, 39.1 ps at FF.
+       plan holds. Run 16's final extraction: 44.2 ps at SS, 39.1 ps at FF; run 18's:
+       43.6 ps at SS, 38.7 ps at FF.
    * - G5
      - The note does not say whether ``mac_clk`` gets the node buffers too, and reports
        clock slew at FF only.
@@ -664,7 +671,13 @@ been fixed in the specification unless it is marked open.
        route stopped with DRT-1231 on one scan enable pin, and the route after it ended
        at 68 and 87 markers on M2 to M4, 36 of run 17's within 8 um of the ``mac_clk``
        root buffers by the notch's inner corner; rerouting their nets in two rounds
-       (commit d97a038) reproduced 87 (``runs/run17_release.rst``).
+       (commit d97a038) reproduced 87 (``runs/run17_release.rst``). Closed in run 18
+       (commit ff5a5c1): the ECO routes every signal net that is not prewired again on
+       its global route, clock and prewired nets keeping theirs, and keeps its new cells
+       5 um from the prewired cells while they are legalised. Its route ended at no
+       marker in its ninth pass, without DRT-1231 (``runs/run18_release.rst``). The two
+       changes came in one run, so which of them removed the markers was not measured
+       apart.
    * - G7
      - The ECO's shift rule was relaxed from room for one cell more than needed to the
        cells' charge plus 10 ps, without a reason, which falls short at three cells under
@@ -715,7 +728,8 @@ been fixed in the specification unless it is marked open.
      - The lag is 35 ps at SS, and the difference is reported at SS and FF.
      - Open. Tree 3 at 20 ps: +4.6 ps at SS and -36.0 ps at FF on global-route
        parasitics. Run 15 at 35 ps, extracted: +22.2 ps at SS and -25.8 ps at FF (medians).
-       Run 16: +25.4 and -22.0 ps.
+       Run 16: +25.4 and -22.0 ps, and run 17 the same; run 18 repeats run 17's tree and
+       route. Hold across the two clocks is met in run 18 (+4.2 ps at FF at worst).
    * - H5
      - The hold budget of 2,200 um² is not 10% of the standard-cell area (about
        1,350 um²), and macro buffers padded to the 90th percentile need about three
@@ -763,6 +777,7 @@ been fixed in the specification unless it is marked open.
        other ``mac_clk`` registers' median by 12.7 ps at SS and lead it by 13.9 ps at FF.
        On the final extraction ``mac_clk`` spreads by 32.8 ps at SS and 36.5 ps at FF, and
        ``scan_clk`` by 64.7 ps at FF (clock script), so the near root keeps its padding.
+       Run 18's final extraction: 32.8 ps at SS, 36.5 ps at FF, ``scan_clk`` 64.9 ps at FF.
    * - I2
      - The shift loop rounds to the nearest delay cell (about 19 ps) and cannot take one
        back, and the middle-of-range rule ended 7.7 ps late, which on t5's ranges puts the

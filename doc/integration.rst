@@ -8,14 +8,14 @@ top must provide and what it can assume of the block. Ports and registers are
 specified in the interface specification, and the reasons for the figures in
 the specification.
 
-The block is not signed off: the sign-off command passes on run 14, but the
-clock insertion delay misses the specification's limit (section Sign-off
-status). Figures from the layout name the run that made them (see the run
-records). Run 14 is the latest routed layout, judged by a whole sign-off run.
+Release 1.1 hands off run 18 (section Sign-off status): the sign-off command
+passes on it, and so do the project's own clock, cell-share and scan-shift
+scripts. Figures from the layout name the run that made them (see the run
+records). Run 18 is the latest routed layout, judged by a whole sign-off run.
 Its timing, power and clock figures use extracted parasitics but rest on SRAM
-models with only a typical view, so they are estimates. Runs 11 to 14 were built from the RTL with its three changes since freeze
-(``cfg_phase`` from its own toggle flop, the power-up release of the divider,
-and the header class registered at P1).
+models with only a typical view, so they are estimates. Runs 11 to 18 were built
+from the RTL with its three changes since freeze (``cfg_phase`` from its own toggle
+flop, the power-up release of the divider, and the header class registered at P1).
 
 
 Instances
@@ -63,13 +63,12 @@ a port.
 
 The top balances each clock to the mean arrival of that clock at the block's
 registers, because every port budget below counts from that mean. The
-following means come from ``make views`` on run 14's routed database with its
+following means come from ``make views`` on run 18's routed database with its
 extracted parasitics, one corner loaded at a time, and include the delay of the
 ``BUFx4_ASAP7_75t_L`` that the block's SDC puts in front of each clock pin. They
-are estimates, and the ``core_clk`` and ``mac_clk`` figures at SS are over the
-specification's limits.
+are estimates.
 
-.. list-table:: Mean clock arrival at the block's registers (run 14, estimate)
+.. list-table:: Mean clock arrival at the block's registers (run 18, estimate)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -78,30 +77,35 @@ specification's limits.
      - TT
      - FF
    * - ``core_clk``
-     - 426 ps
-     - 343 ps
-     - 295 ps
+     - 285 ps
+     - 234 ps
+     - 208 ps
    * - ``mac_clk``
-     - 445 ps
-     - 362 ps
-     - 314 ps
+     - 238 ps
+     - 193 ps
+     - 169 ps
    * - ``cfg_clk``, as the views' timing reports give it
-     - 388 ps
-     - 288 ps
-     - 230 ps
+     - 306 ps
+     - 228 ps
+     - 185 ps
    * - ``scan_clk``, shift mode
-     - 454 ps
-     - 358 ps
-     - 302 ps
+     - 301 ps
+     - 246 ps
+     - 216 ps
 
-In run 14 the arrivals at SS without derates, over every register and SRAM
-clock pin, spread from 409.3 to 479.6 ps for ``core_clk``, from 436.3 to 485.3
-ps for ``mac_clk`` and from 374.1 to 406.5 ps for ``cfg_clk``, measured from the
+In run 18 the arrivals at SS without derates, over every register and SRAM
+clock pin, spread from 277.1 to 320.7 ps for ``core_clk``, from 234.8 to 267.6
+ps for ``mac_clk`` and from 290.5 to 323.8 ps for ``cfg_clk``, measured from the
 ``core_clk`` pin through the divider by the project's clock script. At TT they
-spread from 326.4 to 389.8, 352.7 to 395.5 and 271.0 to 301.2 ps, and at FF from
-278.1 to 337.4, 302.2 to 344.9 and 212.3 to 241.3 ps. The skew limit is 80 ps in
-each domain, which every domain meets (70.3 ps for ``core_clk`` at SS).
-The ``core_clk`` and ``mac_clk`` trees miss the 350 ps insertion limit at SS and TT.
+spread from 227.2 to 261.7, 183.2 to 214.9 and 211.4 to 242.1 ps, and at FF from
+196.8 to 235.5, 150.2 to 186.7 and 167.7 to 196.9 ps. ``scan_clk`` in shift mode,
+over the chain registers, spreads from 287.4 to 337.0 ps at SS, 221.9 to 274.1 ps at
+TT and 180.0 to 244.9 ps at FF. Every domain meets the 350 ps insertion limit (420
+ps for ``cfg_clk``) and the 80 ps skew limit at every corner (``core_clk`` 43.6 ps
+at SS, ``scan_clk`` 64.9 ps at FF). The ``cfg_clk`` registers trail the ``core_clk``
+registers at SS and lead them by about 22 ps at FF (medians, run 17's routed
+extraction), so a top that times paths between the two clocks outside the block
+should use the figures of each corner.
 ``make views`` writes the means of the final layout at every corner into its timing
 reports (section Hand-off views).
 
@@ -272,7 +276,7 @@ those straps with the M7 straps. A wider pitch needs a new analysis of the
 block. The static IR drop limit of 2% per rail is shared between the levels,
 since their drops add. The plan gives the block 1% (7 mV at the typical 0.70 V),
 and leaves 1% to the top's grid down to the M8 straps. The sign-off run's static
-analysis of run 17, with the supply fed along every M7 strap (its default where no
+analysis of runs 17 and 18, with the supply fed along every M7 strap (its default where no
 feed points are given), the specification's macro powers and the workload's
 activity, gave 1.56% (10.9 mV) on VDD and 1.52% (10.6 mV) on VSS, both at the state
 RF ``u_pipeline/g_state_file[1]`` (estimate). That is over the block's 1% share, so
@@ -404,47 +408,52 @@ insertion. The top reads its hold against the block from the model of the
 fast corner, whose clock-to-output is the fast one because only that corner
 was loaded when it was written.
 
-``make views`` was run on run 14's routed database. Its worst ``func`` hold
-slacks and its SS setup slack are those of the sign-off run: setup +11.7 ps at SS,
-and hold +17.2 ps at SS, +8.7 ps at TT and +2.7 ps at FF. In ``shift`` the
-hand-off SDC gives hold +19.6, +10.8 and +4.4 ps. It holds ``scan_en`` at 1, under
-which OpenSTA does not time the scan flops' D inputs, so its shift figures can read
-higher than the sign-off run's (+17.2, +9.9 and +4.4 ps).
+``make views`` was run on run 18's routed database. Its worst ``func`` slacks are
+those of the sign-off run: setup +31.6 ps at SS (+98.7 and +112.5 ps at TT and FF,
+on the output ``cfg_phase``), and hold +9.8 ps at SS, +8.8 ps at TT and +4.2 ps at
+FF. In ``shift`` the hand-off SDC gives hold +24.6, +12.6 and +6.1 ps. It holds
+``scan_en`` at 1, under which OpenSTA does not time the scan flops' D inputs, so its
+shift figures can read higher than the sign-off run's (+9.8, +8.8 and +4.2 ps).
 
 
 Sign-off status
 ===============
 
-The block is not signed off. Run 14's whole sign-off run (``make signoff`` at commit
-a7fa9de) gave SIGNOFF PASS with 28 checks passed and none open, but the project's own
-clock script fails the insertion delay limit. The items and their figures are below.
+Run 18's whole sign-off run (``SIGNOFF_ARGS=--record make signoff`` from a clean
+checkout of commit ff5a5c1) gave SIGNOFF PASS with 27 checks passed and none open,
+and the project's own scripts passed. ``signoff run --release`` on the same layout, with the recorded figures, gave
+SIGNOFF PASS with 29 checks passed. The items and their figures are
+below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - state (run 14)
+     - state (run 18)
    * - function: bench, mutants, coverage, RTL check, equivalence, crossings,
        gate-level simulation
      - pass
    * - setup at SS, TT and FF, both modes
-     - met (+11.7 ps at SS in ``func``)
+     - met (+31.6 ps at SS in ``func``)
    * - hold at SS, TT and FF, both modes
-     - met (``func`` +17.2, +8.7 and +2.7 ps; ``shift`` +17.2, +9.9 and +4.4 ps),
-       with delay cells put in by the ECO after routing
+     - met (+9.8, +8.8 and +4.2 ps in both modes), with delay cells put in by the
+       ECO after routing
    * - clock skew, clock slew and port skew
-     - pass (skew 70.3 ps for ``core_clk`` at SS; clock slew at most 49.9 ps at TT)
+     - pass (skew 43.6 ps for ``core_clk`` at SS, 64.9 ps for ``scan_clk`` at FF;
+       clock slew at most 51.3 ps at TT)
    * - clock insertion delay
-     - over the 350 ps limit for ``core_clk`` and ``mac_clk`` at SS and TT (479.6 and
-       485.3 ps at SS), listed as a miss after three attempts
+     - within 350 ps in every domain at every corner (``core_clk`` 320.7 ps,
+       ``mac_clk`` 267.6 ps, ``scan_clk`` 337.0 ps at SS), ``cfg_clk`` 323.8 ps
+       against 420
    * - slew, capacitance, port buffers
      - pass
    * - hold-buffer area, SLVT share
-     - 4.58% of cell area, 0.61% of cells
+     - 5.46% of cell area, 4.45% of cells
    * - routing, DRC, LVS, antennas
      - no router marker; DRC and LVS are clean. The kit has no antenna rules.
    * - static IR drop
-     - 1.56% on VDD and 1.52% on VSS, against 2% (estimate)
+     - 1.56% on VDD and 1.52% on VSS, against 2% (estimate); over the block's 1%
+       share of the budget in section Power
    * - hand-off views
-     - ``make views`` built every view from run 14
+     - ``make views`` built every view from run 18

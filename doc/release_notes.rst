@@ -2,6 +2,110 @@
 alphorn-rsc release notes
 =========================
 
+Release 1.1
+===========
+
+Release 1.1 hands off run 18 of the run records, the block ``alphorn_rsc`` in ASAP7 at
+1.0 GHz at the slow corner, and closes release 1.0's one miss: every clock now reaches
+its registers within the specification's insertion delay. The layout, its views and the
+recorded figures were built from a clean checkout of commit ff5a5c1 with an empty build
+folder. The release commit adds the run record, the documents and the figures that the
+recorded run wrote to ``runs/signoff.csv``; it changes no file that the flow or the
+constraints read.
+
+What changed since release 1.0
+------------------------------
+
+- The clock distribution: the five-level H-tree gave way to three buffered levels below
+  each trunk (root buffers at the distribution point, branch drivers and taps), the
+  trunks and root nets are routed first on M6 and M7 and fixed there, the ``mac_clk``
+  registers beside the mux have a distribution of their own from the trunk's start, and
+  the ``mac_clk`` shift balance is set on its late registers. The change had the review
+  of one reviewer with the requirements and the plan (design review H1 to H9 and I1 to
+  I4).
+- The own clock script measures ``scan_clk`` in shift mode over the chain registers,
+  with the divider flop left out, and fails on a bad input in CI.
+- The tree stage connects the supplies of its last delay cells.
+- The ECO after routing routes every signal net that is not prewired again on its
+  global route, keeps its new cells 5 um from the prewired cells while they are
+  legalised, and mends hold once more if its own extraction reads it below zero (it did
+  not in run 18). Runs 16 and 17 had kept 68 and 87 router markers after the ECO.
+
+What was run
+------------
+
+- ``SIGNOFF_ARGS=--record make signoff`` from a clean clone of commit ff5a5c1 with an
+  empty build folder (run 18, ``runs/run18_release.rst``): every layout stage, then
+  ``signoff run`` whole, then the own scripts, in 273 minutes. ``signoff run`` gave::
+
+      SIGNOFF PASS alphorn_rsc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+  and ``scripts/clock_report``, ``scripts/cell_share``, ``scripts/scan_shift`` and the
+  four-state reset check passed (``signoff sequence: 6 passed, 0 failed``).
+- ``make views`` on the same layout: GDS, abstract LEF, netlist, SPEF, hand-off SDC of
+  both modes, and Liberty and timing reports at SS, TT and FF in both modes.
+- ``signoff run signoff/alphorn_rsc.toml --release`` on a clean clone of commit
+  a86135a, which adds to ff5a5c1 only the recorded ``runs/signoff.csv``, the layout
+  picture and one paragraph of the integration notes, with run 18's build folder::
+
+      SIGNOFF PASS alphorn_rsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+- Local CI (``bash .ci/run`` on a clean clone of ff5a5c1): 8 passed.
+
+Not run for this release: flat timing of the block inside a NIC top, and an IR analysis
+with the top's feed points.
+
+Figures
+-------
+
+All from run 18; timing, power and IR rest on SRAM models with only a typical view, so
+they are estimates.
+
+=================================== ==========================================
+figure                              run 18
+=================================== ==========================================
+setup, func SS / TT / FF            +31.6 / +98.7 / +112.5 ps (TT and FF on the
+                                    output ``cfg_phase``; registers +186.6 and
+                                    +237.9)
+hold, func SS / TT / FF             +9.8 / +8.8 / +4.2 ps
+hold, shift SS / TT / FF            +9.8 / +8.8 / +4.2 ps
+clock insertion, SS                 ``core_clk`` 320.7, ``mac_clk`` 267.6,
+                                    ``scan_clk`` 337.0 ps (limit 350),
+                                    ``cfg_clk`` 323.8 ps (limit 420)
+clock skew, SS                      ``core_clk`` 43.6, ``mac_clk`` 32.8,
+                                    ``cfg_clk`` 33.3, ``scan_clk`` 49.6 ps
+                                    (limit 80; ``scan_clk`` 64.9 at FF)
+mean clock arrival in the views, SS ``core_clk`` 285, ``mac_clk`` 238,
+                                    ``cfg_clk`` 306, ``scan_clk`` 301 ps
+clock slew, TT                      51.3 ps at most (limit 60)
+static IR drop, VDD / VSS           1.56% / 1.52% (limit 2%)
+hold-buffer area                    5.46% of cell area (limit 10%)
+SLVT share                          4.45% of cells (limit 25%)
+power on the workload               127.7 mW
+router markers, DRC, LVS            0, clean, clean
+cell area, die area                 15,184.6 um2, 54,663.6 um2
+=================================== ==========================================
+
+Open items
+----------
+
+- ``cfg_clk`` registers lead the ``core_clk`` registers by about 22 ps at FF, against
+  the plan's 0 to 40 ps after (25 ps after at SS); hold is met with delay cells
+  (design review G3 and H4).
+- The padding below the taps is sized on the placement estimate (G4); the final
+  ``core_clk`` skew is 43.6 ps at SS against 80.
+- The near ``mac_clk`` registers trail the rest at SS and lead at FF by about 13 ps
+  (I1).
+- Static IR drop of 1.56% is over the block's 1% share of the integration notes'
+  budget.
+- The four-state reset check passes the power-up release only because Icarus takes an
+  ``if`` with an unknown condition as false.
+- The cell count is 54% above the plan's estimate.
+
+Integration: the NIC top balances its clocks to the views' mean arrivals (integration
+notes, section Clocks), which are lower than release 1.0's by 141 ps for ``core_clk``
+and 207 ps for ``mac_clk`` at SS.
+
+
 Release 1.0
 ===========
 

@@ -47,6 +47,7 @@ run                                            stage     WNS core/mac/cfg (ps)  
 `tree 3, t5 <tree3_shallow.rst>`__             tree      trees only, no repair    n/a      n/a       not run  not run n/a
 `run 16 <run16_route.rst>`_                    sign-off  +26.3 (all clocks)       0.000    +4.9      0        68       25,859
 `run 17 <run17_release.rst>`_                  sign-off  +26.1 (all clocks)       0.000    +5.0      0        87       25,859
+`run 18 <run18_release.rst>`_                  sign-off  +31.6 (all clocks)       0.000    +4.2      0        0       25,859
 ============================================== ========= ======================== ======== ========= ======== ======= ==========
 
 In tree 2, builds 12 and 13, setup and hold are after the tree stage's own repair, at placement
