@@ -51,6 +51,7 @@ OP_WRITE_READ = 0x0B
 OP_AGE_FLOOR = 0x0C
 OP_FLUSH_CHECK = 0x0D
 OP_CROWD_CHECK = 0x0E
+OP_ORDER_CHECK = 0x0F
 OP_HEADER = 0xFF
 
 SEG_MAY_COALESCE = 1 << 0
@@ -300,6 +301,14 @@ class Case:
         followed at once by a flush of another context."""
         self._op(OP_CROWD_CHECK, (least & 0xFFFFFFFF) << 96)
 
+    def order_check(self, contexts):
+        """The next packets, up to four, leave for these contexts in this order."""
+        assert 1 <= len(contexts) <= 4
+        value = 0
+        for i, ctx in enumerate(contexts):
+            value |= (ctx & 0xFF) << (8 * i)
+        self._op(OP_ORDER_CHECK, value | (len(contexts) << 96))
+
     def check_age(self, segment, limit):
         """The aggregate holding segment leaves by age expiry within its window."""
         self._op(OP_CHECK_AGE, ((limit & 0xFFFFFFFF) << 32) | ((segment.ident & 0xFFFFFFFF) << 96))
@@ -540,9 +549,10 @@ def run_latency():
     case.write(m.REG_AGE_LIMIT, AGE_NEVER)
 
     # The segment limit forces a flush of sixteen descriptors, with a FLUSH of all contexts written one
-    # cycle later each round, from inside the segment train to after the pop. The other contexts come
-    # first in round robin and hold one segment each, and the train leaves their flushes at most every
-    # other slot, so the packets do not depend on where the FLUSH lands.
+    # cycle later each round, from inside the segment train to after the pop. The other contexts hold
+    # one segment each and come first in round robin, because a FLUSH of the train's own context, which
+    # then holds one segment, is the scheduler's last pick ahead of each train. The train leaves their
+    # flushes at most every other slot, so the packets do not depend on where the FLUSH lands.
     full = mixed_flow(rng, 48)
     others = [mixed_flow(rng, ctx) for ctx in range(40, 48)]
     for flow in others + [full]:
@@ -554,6 +564,10 @@ def run_latency():
     for delay in range(20, 50):
         for flow in others:
             case.seg(flow.segment(1448))
+        case.seg(full.segment(1448))
+        case.drain()
+        case.write(m.REG_FLUSH, full.ctx)
+        case.drain()
         case.wait_sent()
         case.wait_cycles(20)
         for count in range(16):
@@ -737,6 +751,24 @@ def run_ordering():
         flow = Flow(rng, ctx, ipv6=number % 3 == 0)
         case.seg(flow.segment(1448, new_flow=True))
         case.seg(flow.segment(1448))
+    case.drain()
+
+    # flush round robin after an idle spell: the scheduler starts after the context it picked
+    # last, however long it has had nothing due
+    case.write(m.REG_FLUSH, 1 << 31)
+    case.drain()
+    rr = {ctx: Flow(rng, ctx) for ctx in (2, 23, 48)}
+    for flow in rr.values():
+        case.seg(flow.segment(100, psh=True, new_flow=True))
+        case.seg(flow.segment(1448))
+    case.drain()
+    case.write(m.REG_FLUSH, 23, strobe=0x1)
+    case.drain()
+    case.seg(rr[23].segment(1448))
+    case.drain()
+    case.order_check([48, 2, 23])
+    case.write(m.REG_FLUSH, 1 << 31)
+    case.drain()
     case.finish()
     return case
 

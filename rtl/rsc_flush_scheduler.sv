@@ -162,8 +162,9 @@ module rsc_flush_scheduler
     assign stamp[c] = opened_at;
   end
 
-  // round robin over expired and pending contexts: contexts above the last pick first, and every
-  // context again once none is left above it (that costs one idle cycle, while no candidate waits)
+  // round robin over expired and pending contexts: the lowest due context above the last pick,
+  // else the lowest due context. round_mask marks the contexts above the last pick and moves
+  // only with a pick, so idle cycles keep the position; a core reset sets it to every context.
   logic [CONTEXTS-1:0] request;
   logic [CONTEXTS-1:0] request_above;
   logic [CONTEXTS-1:0] above_pick;
@@ -173,23 +174,40 @@ module rsc_flush_scheduler
 
   assign request = (expired | pending) & open & ~change_hit;
   assign request_above = request & round_mask;
-  assign pick_any = |request_above;
+  assign pick_any = |request;
 
-  // lowest set bit, by a prefix or over the contexts below each one
-  always_comb begin
+  // lowest set bit of a vector, by a prefix over the contexts below each one
+  function automatic logic [CONTEXTS-1:0] below_first(logic [CONTEXTS-1:0] bits);
     logic [CONTEXTS-1:0] below;
-    logic [CONTEXTS-1:0] first;
-    below = request_above << 1;
+    below = bits << 1;
     for (int d = 1; d < CONTEXTS; d = d * 2) begin
       below = below | (below << d);
     end
-    first = request_above & ~below;
-    above_pick = below;
-    pick = '0;
+    return below;
+  endfunction
+
+  function automatic logic [CTX_W-1:0] index_of(logic [CONTEXTS-1:0] first);
+    logic [CTX_W-1:0] index;
+    index = '0;
     for (int b = 0; b < CTX_W; b++) begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (((c >> b) & 1) != 0) pick[b] = pick[b] | first[c];
+        if (((c >> b) & 1) != 0) index[b] = index[b] | first[c];
       end
+    end
+    return index;
+  endfunction
+
+  always_comb begin
+    logic [CONTEXTS-1:0] below_above;
+    logic [CONTEXTS-1:0] below_all;
+    below_above = below_first(request_above);
+    below_all = below_first(request);
+    if (|request_above) begin
+      above_pick = below_above;
+      pick = index_of(request_above & ~below_above);
+    end else begin
+      above_pick = below_all;
+      pick = index_of(request & ~below_all);
     end
   end
 
@@ -222,7 +240,7 @@ module rsc_flush_scheduler
     end else if (!candidate) begin
       candidate <= pick_any;
       wait_slots <= '0;
-      round_mask <= pick_any ? above_pick : '1;
+      if (pick_any) round_mask <= above_pick;
     end else begin
       if (flush_take | candidate_stale) candidate <= 1'b0;
       if (slot & ~flush_urgent) wait_slots <= wait_slots + 1'b1;

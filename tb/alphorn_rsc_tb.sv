@@ -325,6 +325,10 @@ module alphorn_rsc_tb
         end
       end
     end
+    if (order_want.size() > 0) begin
+      fail($sformatf("packets left for contexts%s, expected%s", scoreboard.ctx_list(order_seen),
+                     scoreboard.ctx_list(order_want)));
+    end
     for (int ctx = 0; ctx < 256; ctx++) begin
       if (exact_mask[ctx] && scoreboard.expected_queue[ctx].size() > 0) begin
         fail($sformatf("ctx %0d: %0d packets of the model never left, next is expected record %0d", ctx,
@@ -436,6 +440,18 @@ module alphorn_rsc_tb
                          crowded_flushes - crowded_checked, count));
         end
         crowded_checked = crowded_flushes;
+      end
+      OP_ORDER_CHECK: begin
+        wait_driver();
+        while (packets.size() > 0) @(posedge core_clk);
+        if (order_want.size() > 0) begin
+          fail($sformatf("an order check asked for%s is still open", scoreboard.ctx_list(order_want)));
+        end
+        order_want.delete();
+        order_seen.delete();
+        for (int i = 0; i < count && i < 4; i++) begin
+          order_want.push_back(int'(op[8*i +: 8]));
+        end
       end
       default: ;
     endcase
@@ -630,6 +646,7 @@ module alphorn_rsc_tb
       send_pool(3);
       wait_driver();
     end
+
     finish_pool();
   endtask
 

@@ -21,6 +21,7 @@ package rsc_tb_pkg;
   localparam logic [7:0] OP_AGE_FLOOR = 8'h0C;
   localparam logic [7:0] OP_FLUSH_CHECK = 8'h0D;
   localparam logic [7:0] OP_CROWD_CHECK = 8'h0E;
+  localparam logic [7:0] OP_ORDER_CHECK = 8'h0F;
 
   localparam int SEG_MAY_COALESCE = 0;
   localparam int SEG_FORCES_FLUSH = 1;
@@ -124,6 +125,10 @@ package rsc_tb_pkg;
   // forced flushes of more than eight descriptors with another context's flush starting within the window
   localparam int CROWD_WINDOW_CYCLES = 8;
   int crowded_flushes = 0;
+
+  // contexts in the order in which the next packets must leave, and those seen so far
+  int order_want [$];
+  int order_seen [$];
 
   // core_clk rising edges up to and including a time
   function automatic int core_edges(real time_ns);

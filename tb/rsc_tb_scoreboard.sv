@@ -23,6 +23,13 @@ module rsc_tb_scoreboard
     return text;
   endfunction
 
+  function automatic string ctx_list(int contexts [$]);
+    string text;
+    text = "";
+    foreach (contexts[i]) text = {text, $sformatf(" %0d", contexts[i])};
+    return text;
+  endfunction
+
   function automatic int_16_t descriptor_ids(packet_t packet);
     int_16_t ids;
     for (int i = 0; i < 16; i++) begin
@@ -103,6 +110,22 @@ module rsc_tb_scoreboard
     pass = packet.tuser[20];
     bad = 0;
     packets_seen++;
+
+    // egress order across contexts, where a case asks for it
+    if (order_want.size() > 0) begin
+      order_seen.push_back(ctx);
+      if (order_seen.size() == order_want.size()) begin
+        foreach (order_want[i]) begin
+          if (order_seen[i] != order_want[i]) begin
+            fail($sformatf("packets left for contexts%s, expected%s", ctx_list(order_seen), ctx_list(order_want)));
+            break;
+          end
+        end
+        order_want.delete();
+        order_seen.delete();
+      end
+    end
+
     if (count < 1 || count > 16) begin
       return;
     end
