@@ -1288,7 +1288,8 @@ def run_reset_pool(name, seed, segments=1500):
     """Segments for the reset runs, which send them from the testbench.
 
     The pool ends with eight segments of one flow on the last context and eight of a
-    second flow whose tuple tag collides with the first, without the new-flow flag.
+    second flow whose tuple tag collides with the first, without the new-flow flag, and
+    then with four transfers of one beat, which ingress drops and counts.
     """
     case = Case(name, seed=seed, exact=False)
     rng = case.rng
@@ -1307,6 +1308,8 @@ def run_reset_pool(name, seed, segments=1500):
         case.seg(old.segment(1448))
     for count in range(8):
         case.seg(new.segment(1448))
+    for count in range(4):
+        case.seg(flows[0].segment(1448, beats=1, advance=False))
     case._op(OP_END)
     return case
 

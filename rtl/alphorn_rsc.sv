@@ -82,6 +82,7 @@ module alphorn_rsc
   logic fifo_pop;
   logic fifo_empty;
   logic [31:0] dropped_gray;
+  logic dropped_hold;
 
   cfg_t cfg;
   logic flush_cmd_valid;
@@ -276,7 +277,8 @@ module alphorn_rsc
     .fifo_wr_valid(fifo_wr_valid),
     .fifo_wr_entry(fifo_wr_entry),
     .fifo_full(fifo_full),
-    .dropped_gray(dropped_gray)
+    .dropped_gray(dropped_gray),
+    .dropped_hold(dropped_hold)
   );
 
   rsc_header_fifo u_header_fifo (
@@ -329,7 +331,8 @@ module alphorn_rsc
     .emit_empty(emit_empty),
     .flush_pending_any(flush_pending_any),
     .fifo_empty(fifo_empty),
-    .dropped_gray(dropped_gray)
+    .dropped_gray(dropped_gray),
+    .dropped_hold(dropped_hold)
   );
 
   // core pipeline

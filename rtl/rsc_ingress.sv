@@ -16,7 +16,8 @@ module rsc_ingress
   output fifo_entry_t fifo_wr_entry,
   input  logic fifo_full,
 
-  output logic [31:0] dropped_gray
+  output logic [31:0] dropped_gray,
+  output logic dropped_hold
 );
 
   typedef enum logic [1:0] {
@@ -108,16 +109,42 @@ module rsc_ingress
   assign fifo_wr_entry.header = {s_axis_tdata, first_data};
 
   // dropped transfers, gray coded for the crossing
+  // A reset moves the count by many bits at once, so it is not clocked into the count at once:
+  // dropped_hold rises at the first edge of the reset and crosses beside the count, and the
+  // count is cleared from the third edge on. The cfg_clk side reads 0 while its copy of
+  // dropped_hold is set, which it is before any bit of the clear can arrive, because both
+  // crossing paths are bounded below two mac_clk cycles. dropped_hold falls with the reset,
+  // with the count at 0.
+  logic [1:0] dropped_clear_delay;
+
   assign dropped_next = dropped_count + 32'd1;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    dropped_hold <= reset;
+    dropped_clear_delay <= {dropped_clear_delay[0], reset};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset && dropped_clear_delay[1]) begin
       dropped_count <= '0;
       dropped_gray <= '0;
     end else if (drop) begin
       dropped_count <= dropped_next;
       dropped_gray <= dropped_next ^ (dropped_next >> 1);
     end
+  end
+
+  // The count changes in one bit at a time, except in the clear, which comes two edges after
+  // dropped_hold has risen and while it stands. The copies only serve the check and synthesis
+  // removes them.
+  logic [31:0] dropped_gray_previous;
+  logic [1:0] dropped_hold_previous;
+
+  always_ff @(posedge clk) begin
+    dropped_gray_previous <= dropped_gray;
+    dropped_hold_previous <= {dropped_hold_previous[0], dropped_hold};
+    if ($countones(dropped_gray ^ dropped_gray_previous) > 1)
+      assert (dropped_hold && (&dropped_hold_previous));
   end
 
   // keep is set from lane 0 without gaps, so its set bits are counted as one past the last

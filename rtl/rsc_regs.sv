@@ -36,7 +36,8 @@ module rsc_regs
   input  logic emit_empty,
   input  logic flush_pending_any,
   input  logic fifo_empty,
-  input  logic [31:0] dropped_gray
+  input  logic [31:0] dropped_gray,
+  input  logic dropped_hold
 );
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -83,6 +84,7 @@ module rsc_regs
   logic [31:0] oos_closes;
   logic [31:0] rebinds;
   logic [31:0] dropped_gray_synced;
+  logic dropped_hold_synced;
   logic [31:0] dropped;
 
   // channel handshakes, masked until one cycle after the channel reset
@@ -232,19 +234,20 @@ module rsc_regs
     end
   end
 
-  // dropped count from mac_clk
+  // dropped count from mac_clk, with the mac reset's hold flag beside it: DROPPED reads 0
+  // while the flag is seen, because the count is cleared only behind the flag
   rsc_sync #(
-    .WIDTH(32)
+    .WIDTH(33)
   ) u_dropped_sync (
     .clk(cfg_clk),
     .reset(1'b0),
-    .d(dropped_gray),
-    .q(dropped_gray_synced)
+    .d({dropped_hold, dropped_gray}),
+    .q({dropped_hold_synced, dropped_gray_synced})
   );
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      dropped[i] = ^(dropped_gray_synced >> i);
+      dropped[i] = ^(dropped_gray_synced >> i) & ~dropped_hold_synced;
     end
   end
 

@@ -55,9 +55,10 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 scheme = "synchroniser"
 from = ["u_header_fifo.wr_*", "u_header_fifo.rd_*", "u_ingress.dropped_*"]
 gated_by = ["core_reset"]
-reason = """Gray-coded FIFO pointers and DROPPED count, each bit into a two-flop synchronizer. The names \
-take in the binary counts because synthesis merges each top Gray bit with the equal binary bit and \
-keeps either name. The core_clk synchronizers are cleared by core_reset, a core_clk register that \
+reason = """Gray-coded FIFO pointers and DROPPED count, each bit into a two-flop synchronizer, and beside \
+the count the flag of a mac reset, which stands before the reset clears the count and until the reset ends, \
+so that the count's clear is never sampled. The names take in the binary counts because synthesis merges \
+each top Gray bit with the equal binary bit and keeps either name. The core_clk synchronizers are cleared by core_reset, a core_clk register that \
 joins the synchronized pin reset with the divider's start-up terms, so the clear comes from the \
 capturing domain."""
 

@@ -647,6 +647,44 @@ module alphorn_rsc_tb
       wait_driver();
     end
 
+    // DROPPED across a mac reset: two and then four wrong-count transfers (Gray 011 and 110), then
+    // a reset of minimum length at a different phase each round, with DROPPED read back to back
+    // from before the fall to after the release. Every read returns the count before the reset
+    // or 0, and 0 from the first 0 on.
+    drain();
+    for (int round = 0; round < 8; round++) begin
+      logic [31:0] count_reset;
+      bit zero_seen;
+      bit reading;
+      count_reset = round % 2 == 0 ? 32'd2 : 32'd4;
+      for (int i = 0; i < int'(count_reset); i++) send_queue.push_back(collision_first + 16 + i);
+      wait_driver();
+      mac_cycles(4);
+      reg_expect(REG_DROPPED, count_reset, 32'hFFFF_FFFF);
+      zero_seen = 0;
+      reading = 1;
+      fork
+        begin
+          core_cycles(7 + round);
+          #(DRIVE_DELAY + 0.16 * round);
+          pulse_resets(1, 0, 0);
+          mac_cycles(8);
+          reading = 0;
+        end
+        while (reading) begin
+          logic [31:0] data;
+          reg_read(REG_DROPPED, data);
+          if (data == 32'd0) begin
+            zero_seen = 1;
+          end else if (data != count_reset || zero_seen) begin
+            fail($sformatf("DROPPED read %0d across a mac reset from %0d%s", data, count_reset,
+                           zero_seen ? ", after a read of 0" : ""));
+          end
+        end
+      join
+      reg_expect(REG_DROPPED, 32'd0, 32'hFFFF_FFFF);
+      if (!zero_seen) fail("no read of DROPPED returned 0 while the mac reset was seen");
+    end
     finish_pool();
   endtask
 
