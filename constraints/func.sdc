@@ -94,10 +94,16 @@ set_max_delay -ignore_clock_latency 1000 -from $resets
 set_false_path -hold -from $resets
 
 # crossings between mac_clk and core_clk
-# Only Gray-coded FIFO pointers into two-flop synchronizers and FIFO entries read under the
-# synchronized write pointer cross here. One core_clk period keeps every pointer bit within
-# one mac_clk cycle of the others, and an entry settles a core_clk cycle before it can be read.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks mac_clk] -to [get_clocks core_clk]
+# Only the Gray-coded FIFO write pointer, into a two-flop synchronizer, and the FIFO entries
+# cross here. An entry is written at the mac_clk edge that moves the pointer, and the head
+# register captures it at the core_clk edge at which the synchronizer's second stage first
+# shows that pointer, one core_clk period after the first stage took it. The entry's path
+# therefore has one period (1000 ps) plus the pointer's own path, taken here as none, less the
+# mac_clk skew between the pointer and entry flops (80 ps, the skew limit), the core_clk skew
+# between the first stage and the head register (80 ps, the same limit), the core_clk setup
+# uncertainty (30 ps), and 60 ps for the first stage's sampling window and resolution: 750 ps.
+# The same bound keeps every pointer bit within one mac_clk cycle of the others.
+set_max_delay -ignore_clock_latency 750 -from [get_clocks mac_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks mac_clk] -to [get_clocks core_clk]
 
 # Only the Gray-coded FIFO read pointer crosses back, into a two-flop synchronizer.
@@ -105,8 +111,10 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mac_clk]
 
 # crossing from mac_clk to cfg_clk
-# Only the Gray-coded DROPPED count crosses, into a two-flop synchronizer. One core_clk
-# period keeps its bits within one mac_clk cycle of each other.
+# Only the Gray-coded DROPPED count and its reset hold flag cross, into a two-flop
+# synchronizer. One core_clk period keeps the count's bits within one mac_clk cycle of each
+# other, and brings the flag, which rises two mac_clk cycles (2560 ps) before a reset clears
+# the count, to the synchronizer before any bit of the clear.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks mac_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks mac_clk] -to [get_clocks cfg_clk]
 
