@@ -127,7 +127,9 @@ module rsc_pipeline
   // The fifo read mux is registered in every b cycle, because pops happen only in a cycles and
   // the read pointer moves only with a pop. An entry that the fifo shows valid in an a cycle
   // passed the pointer synchronizer's first stage when the b cycle began, and the crossing's
-  // one-period bound settles its data by the end of that cycle, so no cycle is added to the pop.
+  // bound of 750 ps (one period, less the skew limit of both clocks, the setup uncertainty and
+  // the first stage's sampling window) settles its data by the end of that cycle, so no cycle
+  // is added to the pop.
   fifo_entry_t head;
   logic head_vlan;
   logic head_ipv4;
