@@ -112,9 +112,9 @@ module rsc_ingress
   // A reset moves the count by many bits at once, so it is not clocked into the count at once:
   // dropped_hold rises at the first edge of the reset and crosses beside the count, and the
   // count is cleared from the third edge on. The cfg_clk side reads 0 while its copy of
-  // dropped_hold is set, which it is before any bit of the clear can arrive, because both
-  // crossing paths are bounded below two mac_clk cycles. dropped_hold falls with the reset,
-  // with the count at 0.
+  // dropped_hold is set, which it is before any bit of the clear can arrive, because the
+  // flag's crossing path is bounded at 1000 ps, less than the two mac_clk cycles (2560 ps) by
+  // which it leads the clear. dropped_hold falls with the reset, with the count at 0.
   logic [1:0] dropped_clear_delay;
 
   assign dropped_next = dropped_count + 32'd1;
