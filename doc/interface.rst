@@ -213,8 +213,9 @@ Ingress
 A header arrives as one transfer of two beats. Beat 0 carries header bytes 0
 to 47 and beat 1 bytes 48 to 95, with ``tlast`` on beat 1. ``tkeep`` is set from
 lane 0 upwards without gaps, on beat 0 in full and on beat 1 for the bytes
-beyond 48. The header length is the number of set ``tkeep`` bits over both beats
-(1 to 96). ``tuser`` is sampled on beat 0, and beat 1's ``tuser`` is ignored.
+beyond 48. A header of fewer than 48 bytes has ``tkeep`` set from lane 0 on
+beat 0 and all zero on beat 1. The header length is the number of set
+``tkeep`` bits over both beats (1 to 96). ``tuser`` is sampled on beat 0, and beat 1's ``tuser`` is ignored.
 
 .. list-table:: Ingress ``tuser``
    :header-rows: 1
@@ -248,13 +249,14 @@ beyond 48. The header length is the number of set ``tkeep`` bits over both beats
      - unused
      - ignored
 
-A transfer with a wrong beat count is dropped and counted once in DROPPED. A
-transfer of one beat (``tlast`` on beat 0) is dropped. A transfer without
+A transfer with a wrong beat count is dropped and counted once in DROPPED, at
+the beat that makes the count wrong: a beat 0 with ``tlast``, or a beat 1
+without it. A transfer of one beat (``tlast`` on beat 0) is dropped. A transfer without
 ``tlast`` on its second beat is dropped together with every following beat up
 to and including the next beat with ``tlast``. The beat after that is taken as
-beat 0. The first header written into the FIFO after a dropped transfer or
-after a mac reset carries a resync mark, and the block then treats the next
-segment of every context, that header's included, as the first of a new flow.
+beat 0. The first header after a dropped transfer, a mac reset or a core reset
+carries the resync mark, and the block then treats the next segment of every
+context, that header's included, as the first of a new flow.
 
 ``s_axis_tready`` is low while the mac domain is in reset. Otherwise it is low
 only while the ingress waits for a beat 1 and the header FIFO is full. Beat 0
@@ -357,14 +359,17 @@ whose bits ``[1:0]`` are not zero is not in the map.
 * The write and read channels are independent. One write and one read can
   complete at the same ``cfg_clk`` edge. A read of a register written at the
   same edge returns the old value.
+* A write takes effect at the ``cfg_clk`` edge of its handshake.
 * A write updates only the bytes enabled by ``wstrb``. A write with
   ``wstrb`` zero to a writable register changes nothing and gets OKAY.
 * An address not in the map gets SLVERR, and a read of it returns zero. A
   write to a read-only register gets SLVERR and has no effect. Unused bits read
   as zero.
 
-A value written to a configuration register is used by every decision in the
-core from the ``core_clk`` cycle after the ``cfg_clk`` edge that writes it.
+CTRL and AGE_LIMIT act from the ``core_clk`` cycle after the ``cfg_clk`` edge
+that writes them. SEG_LIMIT and BYTE_LIMIT act on operations issued from that
+cycle, whose decisions follow one cycle later. A register reset acts with the
+same timing.
 
 
 Register map
@@ -420,7 +425,7 @@ Register map
      - SEGMENTS
      - RO
      - 0
-     - segments popped from the FIFO, each once
+     - segments popped from the FIFO, each counted once when it is decided
    * - 0x024
      - AGGREGATES
      - RO
@@ -498,9 +503,11 @@ No port accepts a transfer while the logic behind it is in reset.
      - on assertion
      - on release
    * - ``mac_rst_n``
-     - ``s_axis_tready`` low within 3 ``mac_clk`` edges. Beats accepted before
-       it falls are discarded, and so are the headers in the FIFO. Egress and
-       AXI4-Lite go on.
+     - ``s_axis_tready`` low within 3 ``mac_clk`` edges. A header in the FIFO,
+       including one whose beat 1 is taken before ``s_axis_tready`` falls, is
+       either popped by the fourth ``core_clk`` edge after ``mac_rst_n`` falls
+       and decided as usual, or discarded. A partial header is discarded.
+       Egress and AXI4-Lite go on.
      - ``s_axis_tready`` rises between the fourth and sixth ``mac_clk`` edge.
        The first header carries the resync mark.
    * - ``core_rst_n``
@@ -512,7 +519,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - The divider restarts at ``core_clk`` edge r, the fifth or sixth, and
        ``cfg_phase`` is 1 in the cycle ending at edge r+1. The core works from
        edge r+7. ``s_axis_tready`` rises between the fourth and sixth
-       ``mac_clk`` edge. AXI4-Lite outputs can rise from edge r+7.
+       ``mac_clk`` edge. AXI4-Lite outputs can rise from edge r+7. The first
+       header carries the resync mark.
    * - ``cfg_rst_n``
      - AXI4-Lite ready and valid outputs low, and register values at reset,
        within 4 ``cfg_clk`` edges (8 ``core_clk`` edges). Ingress and egress
@@ -544,8 +552,7 @@ Where requests meet
      - Both complete. The read returns the value before the write. The order
        of accesses to different registers is free.
    * - configuration write during traffic
-     - Decisions from the ``core_clk`` cycle after the write edge use the new
-       value. A segment limit lowered below an open aggregate's count closes it
+     - The new value acts as section AXI4-Lite states. A segment limit lowered below an open aggregate's count closes it
        at its next in-sequence segment. At the ports the order between the
        write and a segment is free.
    * - counter read while its event occurs
@@ -591,8 +598,11 @@ Where requests meet
        steering must not move a flow until its packets from the old context
        have left.
    * - reset during an ingress transfer
-     - ``mac_rst_n`` or ``core_rst_n`` discards the partial header and every
-       header in the FIFO. If the source resumes inside a header, the block
+     - ``mac_rst_n`` or ``core_rst_n`` discards the partial header. After
+       ``mac_rst_n`` the headers in the FIFO, one completed by a beat 1 taken
+       before ``s_axis_tready`` falls included, are popped and decided as usual
+       or discarded, as the ``mac_rst_n`` row of section Resets at the ports
+       states. ``core_rst_n`` resets the core with them. If the source resumes inside a header, the block
        takes its first beat as beat 0 and the wrong-count rule drops the
        transfer and counts it.
    * - reset during an egress packet
@@ -606,4 +616,5 @@ Where requests meet
        core. The master must be reset by both ``core_rst_n`` and ``cfg_rst_n``.
    * - reset during a FIFO transfer between clocks
      - Either reset that reaches the FIFO clears both sides, whatever the phase
-       of the pointers, and no header from before the reset is popped.
+       of the pointers, and no header is popped after the read side is
+       cleared.

@@ -169,9 +169,12 @@ another clock through a synchronizer on that clock.
    * - ``mac_rst_n``
      - ingress beat assembly, the dropped-transfer count, the whole header FIFO
        (both pointer sets and their synchronizers)
-     - ``s_axis_tready`` low. The core sees an empty FIFO and keeps running,
-       so aggregates stay open, decided packets are sent and age flushes go
-       on.
+     - ``s_axis_tready`` low. Up to the fourth ``core_clk`` edge, at which the
+       FIFO read side is cleared at the latest, the core pops and decides
+       headers as usual, one completed by a beat 1 taken before
+       ``s_axis_tready`` fell included. It then sees an empty FIFO and keeps
+       running, so aggregates stay open, decided packets are sent and age
+       flushes go on.
    * - ``core_rst_n``
      - pipeline, flush scheduler, emit buffer, rewriter, egress, core counters,
        the whole header FIFO, ingress, the divider, the AXI4-Lite channel state
@@ -182,7 +185,8 @@ another clock through a synchronizer on that clock.
    * - ``cfg_rst_n``
      - register values, AXI4-Lite channel state and output enable
      - AXI4-Lite ready and valid outputs low. The core keeps running and uses
-       the register reset values from the ``cfg_clk`` edge that clears them.
+       the register reset values with the timing of a register write
+       (interface specification, section AXI4-Lite).
 
 A core reset clears the header FIFO on both sides, reaching the write side
 through a ``mac_clk`` synchronizer. A mac reset likewise reaches the read side
@@ -496,9 +500,9 @@ At P1 the first row whose condition holds is taken.
      - pass through
      - Not coalescable, coalescing disabled, context index at or above
        ``CONTEXTS``, new-flow flag or suspect mark, tuple tag different from a
-       valid template, or a segment that would open and close at once (PSH
-       set, segment limit 1, or its own IP length at or above the byte
-       limit). A new-flow flag, suspect mark or tag change also clears the
+       valid template, or a segment that would open (no aggregate open, out
+       of sequence, or past the byte limit) and close at once (PSH set,
+       segment limit 1, or its own IP length at or above the byte limit). A new-flow flag, suspect mark or tag change also clears the
        context's template-valid bit.
      - 1
    * - 3
@@ -553,10 +557,12 @@ Coalescable segments
 A segment is coalescable when all of these hold:
 
 * EtherType IPv4 or IPv6, with at most one 802.1Q tag
-* IPv4 with a 20-byte header, DF set, MF clear and fragment offset zero, or
-  IPv6 with next header TCP (no extension headers)
+* IPv4 (version 4) with protocol 6 and a 20-byte header, DF set, MF clear and
+  fragment offset zero, or IPv6 (version 6) with next header TCP (no extension
+  headers)
 * ECN field not CE
-* TCP flags ACK and possibly PSH, and no other
+* TCP flags ACK and possibly PSH, and no other, with NS and the reserved bits
+  clear
 * TCP header of 20 bytes, or of 32 bytes carrying exactly NOP, NOP and a
   timestamp option (kind 8, length 10)
 * payload length in ``tuser`` above zero
@@ -658,6 +664,11 @@ options, and so does one whose timestamp flag differs from the template's (a
 SACK block beside the timestamp option clears the flag, for example). Either
 makes the context write its template again.
 
+Where a byte that the tag reads lies outside ``tkeep``, the tag, and so whether
+the segment counts as a rebind and clears the template-valid bit, is free. Only
+a segment that is not coalescable can have such a byte, and AXI4-Stream gives
+null bytes no value.
+
 Checksums
 ---------
 
@@ -747,9 +758,18 @@ once, at the first ``core_clk`` edge that sees the command, and a close
 written in the same cycle clears the bit that the write sets.
 
 The scheduler picks among contexts with the expired or pending bit set by
-round robin, starting after the context it picked last, and injects one flush
-operation per pick as described under Pipeline. STATUS[9] is set while any
-expired or pending bit is set or a picked flush waits to be issued.
+round robin, starting after the context it picked last, or at the lowest due
+context after a core reset. It takes the lowest due context above the last
+pick, else the lowest due context, and the last pick stands until the next
+pick, however long nothing is due. It injects one flush operation per pick as
+described under Pipeline. The pick is registered at the end of the first cycle
+in which the bit stands, and the flush takes the next A cycle. A flush is
+therefore issued at most two ``core_clk`` cycles after that first cycle while
+no other context is due, P0 has nothing to pop, P1 holds nothing and no row
+2c+1 read waits (section Forced flush latency), or after at most eight slots
+more while P0 pops, and its first header beat follows its issue as a forced
+flush's follows its pop. STATUS[9] is set while any expired or pending bit is
+set or a picked flush waits to be issued.
 
 When the pipeline pops a FIFO entry that carries the resync mark, every
 context's suspect bit is set. The marked segment and each context's next
