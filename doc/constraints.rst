@@ -145,27 +145,35 @@ the same paths, so nothing between asynchronous clocks goes untimed.
        edge of any clock to the edge counts of the specification, section
        Resets. Release is taken again on the clock, so there is no hold check.
    * - ``mac_clk`` to ``core_clk``
-     - 1000 ps
+     - 750 ps
      - Only the Gray-coded FIFO write pointer, into a two-flop synchronizer,
-       and the FIFO entries cross. The pointer moves once a header, at most
-       every second ``mac_clk`` cycle (2560 ps), and the bound keeps the skew
-       between its bits well below that, so the synchronizer samples either
-       the old or the new code. An entry is
-       written at the same ``mac_clk`` edge as the pointer that shows it. The
-       read side needs two ``core_clk`` edges to synchronize that pointer and
-       captures the entry at the third, so the entry has at least 2000 ps. The
-       bound leaves one cycle of that for the difference in insertion delay
-       that it ignores. It is no harder than the ``core_clk`` path from the
-       read pointer, which selects the entry through the same mux into the
-       same P0 logic and is the longer of the two.
+       and the FIFO entries cross. An entry is written at the same ``mac_clk``
+       edge as the pointer that shows it. The head register in
+       ``rsc_pipeline`` captures the read mux output at the ``core_clk`` edge
+       at which the synchronizer's second stage first shows that pointer, one
+       period after the first stage took it (the specification, section
+       Pipeline). The entry's path therefore has one ``core_clk`` period
+       (1000 ps) plus the pointer's own path to the first stage, taken here as
+       none. The bound takes from that period the ``mac_clk`` skew between the
+       pointer and entry flops and the ``core_clk`` skew between the first
+       stage and the head register (80 ps each, the skew limit), the
+       ``core_clk`` setup uncertainty (30 ps), and 60 ps for the first stage's
+       sampling window and resolution. The pointer moves once a header, at
+       most every second ``mac_clk`` cycle (2560 ps), and the same bound keeps
+       the skew between its bits well below that, so the synchronizer samples
+       either the old or the new code.
    * - ``core_clk`` to ``mac_clk``
      - 1000 ps
      - Only the Gray-coded FIFO read pointer crosses, into a two-flop
        synchronizer. It changes at most once in two ``core_clk`` cycles.
    * - ``mac_clk`` to ``cfg_clk``
      - 1000 ps
-     - Only the Gray-coded DROPPED count crosses, into a two-flop
-       synchronizer. It changes at most once a ``mac_clk`` cycle, 1280 ps.
+     - Only the Gray-coded DROPPED count and the hold flag of a mac reset
+       cross, into a two-flop synchronizer. The count changes in one bit at
+       most once a ``mac_clk`` cycle, 1280 ps, except in a reset's clear, which
+       comes two ``mac_clk`` cycles (2560 ps) after the flag has risen. The
+       bound brings the flag to the synchronizer before any bit of the clear,
+       and the register block reads 0 while it sees the flag.
    * - to ``scan_out``
      - 1000 ps
      - The port carries the last flop of a chain, which only the tester

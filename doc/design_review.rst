@@ -167,8 +167,9 @@ been fixed in the specification unless it is marked open.
    * - R16
      - The dropped-transfer count is made on ``mac_clk`` and has no crossing.
      - moderate
-     - It crosses as a Gray-coded value.
-     - ``errors``
+     - It crosses as a Gray-coded value, and a reset's clear follows a hold
+       flag that crosses beside it, so its many bits are never sampled.
+     - ``errors``, ``reset_mac``
    * - R17
      - ``scan_mode`` changed with clocks running cuts clock pulses, and shift
        leaves emit entries valid.

@@ -452,7 +452,12 @@ Register map
      - DROPPED
      - RO
      - 0
-     - ingress transfers dropped for a wrong beat count
+     - ingress transfers dropped for a wrong beat count. A mac or core reset
+       sets the count to 0 at the first ``mac_clk`` edge at which it acts on
+       ingress. A read returns the count before the reset for at most three
+       ``cfg_clk`` cycles after that edge and 0 from then on, through the
+       reset and after it until the next dropped transfer, and never another
+       value.
 
 Clamping and wrap rules:
 
@@ -482,7 +487,9 @@ Clamping and wrap rules:
 * DROPPED crosses from ``mac_clk`` as a Gray code through a two-stage
   synchronizer on ``cfg_clk``, so it lags the ``mac_clk`` count by the two
   synchronizer stages, and a read returns a count at most three ``cfg_clk``
-  cycles old.
+  cycles old. A reset's clear crosses as a hold flag beside the count, so that
+  the many bits that it changes are never sampled (the specification, section
+  Registers).
 * STATUS is sampled at the ``cfg_clk`` edge of the read. It reads 0x500 when the
   block is idle after a reset.
 

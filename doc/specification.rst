@@ -121,7 +121,8 @@ and holds the divider state from the first reset on. It is 1 in the
 core reset holds the divider.
 Register values reach the core as timed paths without synchronizers. The only
 asynchronous crossings are the header FIFO pointers, the dropped-transfer count
-(Gray-coded, ``mac_clk`` to ``cfg_clk``) and the resets.
+(Gray-coded, ``mac_clk`` to ``cfg_clk``, with the hold flag of a mac reset
+beside it) and the resets.
 
 Each functional clock passes a scan clock mux (``rsc_clock_mux``). With
 ``scan_mode`` high every branch is driven by ``scan_clk``.
@@ -167,8 +168,9 @@ another clock through a synchronizer on that clock.
      - clears
      - while asserted
    * - ``mac_rst_n``
-     - ingress beat assembly, the dropped-transfer count, the whole header FIFO
-       (both pointer sets and their synchronizers)
+     - ingress beat assembly, the dropped-transfer count (two ``mac_clk``
+       edges after the rest, behind its hold flag, see Registers), the whole
+       header FIFO (both pointer sets and their synchronizers)
      - ``s_axis_tready`` low. Up to the fourth ``core_clk`` edge, at which the
        FIFO read side is cleared at the latest, the core pops and decides
        headers as usual, one completed by a beat 1 taken before
@@ -210,6 +212,8 @@ own clock after the input changes, behaves as follows.
 * Logic that takes the output directly as its reset is cleared at the next
   edge, so at most four edges after the input falls. This holds for the
   ``mac_clk`` domain, both sides of the header FIFO and the register values.
+  The dropped-transfer count alone is cleared two edges later, at most six
+  edges after the input falls, while the output still stands (see Registers).
 
 The rest of the core domain takes its reset through one more ``core_clk`` flop
 (``core_reset``), which also sequences the divider, so it is cleared at most
@@ -440,8 +444,14 @@ The FIFO's read mux output is captured in a head register in every B cycle,
 so that P0 parses from flops. Pops happen only in A cycles and the read
 pointer moves only on a pop, so the head register always holds the entry that
 the next pop takes. An entry shown valid in an A cycle had passed the first
-pointer synchronizer stage when the B cycle began, and the bound of 1 ns on
-``mac_clk`` to ``core_clk`` paths settles its data by the end of that cycle.
+pointer synchronizer stage when the B cycle began, and the head register takes
+it at the end of that B cycle, at the edge at which the second stage first
+shows the pointer. The entry, written at the ``mac_clk`` edge that moves the
+pointer, therefore has one ``core_clk`` period plus the pointer's own path. The
+bound of 750 ps on ``mac_clk`` to ``core_clk`` paths takes from that period the
+skew limit of both clocks (80 ps each), the ``core_clk`` setup uncertainty
+(30 ps) and 60 ps for the first stage's sampling window and resolution, with
+the pointer's path taken as zero, so the entry settles before that edge.
 
 The pop is decided combinationally in the A cycle from the FIFO's valid
 output, CTRL.enable, a held segment, an injected flush and ordering rule 5.
@@ -967,7 +977,13 @@ limit, byte limit and age limit, the FLUSH command, STATUS, and 32-bit
 counters of segments, aggregates, pass-through packets, out-of-sequence
 closes, rebinds and dropped transfers. Core events are counted on ``core_clk``
 and read over the synchronous crossing. The dropped-transfer count is made on
-``mac_clk`` and crosses as a Gray-coded value. The map, reset values, clamping
+``mac_clk`` and crosses as a Gray-coded value, which changes in one bit at a
+time. A reset of ingress would change it in many bits at once, so ingress
+first raises a hold flag, which crosses beside the count, and clears the count
+two ``mac_clk`` edges later, while the reset stands. The register block reads
+0 while it sees the flag. The flag crosses within 1000 ps, well inside the
+2560 ps by which it leads the clear, so no sample that the register block uses
+holds bits from both sides of the clear. The map, reset values, clamping
 and wrap rules are given in the interface specification, section Register
 map.
 
