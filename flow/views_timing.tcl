@@ -36,6 +36,15 @@ foreach clock [all_clocks] {
   set name [get_full_name $clock]
   puts $file [format "clock %s %s %s mean arrival %.1f ps" $corner $mode $name [mean_clock_arrival $name]]
 }
+# the FIFO pointer and entry crossings against their bound (constraints, mac_clk to core_clk)
+if {$mode == "func"} {
+  set crossing [find_timing_paths -from [get_clocks mac_clk] -to [get_clocks core_clk] -path_delay max]
+  if {[llength $crossing] == 0} {
+    error "no mac_clk to core_clk path found"
+  }
+  puts $file [format "slack %s %s mac_clk to core_clk worst %.1f ps" $corner $mode \
+    [get_property [lindex $crossing 0] slack]]
+}
 close $file
 
 # report_clock_latency adds the divider's source latency to cfg_clk's network latency, which
@@ -43,6 +52,10 @@ close $file
 report_clock_latency -digits 1 >> $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+if {$mode == "func"} {
+  report_checks -from [get_clocks mac_clk] -to [get_clocks core_clk] -path_delay max -group_path_count 3 \
+    -format full_clock_expanded -digits 1 >> $report
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
 
 file rename -force $::env(STAGE_OUT).tmp $::env(STAGE_OUT)
