@@ -1561,7 +1561,9 @@ ends with ``BENCH PASS``, and all twelve together take less than 40 seconds.
      - out-of-sequence close, byte-limit close, rebind with an open aggregate,
        SYN with the new-flow flag and then data, coalescing disabled and
        enabled during traffic, CE segment in an aggregate, TTL change, 54-byte
-       header, tag change on a valid template
+       header, tag change on a valid template, flush round robin after an
+       idle spell (aggregates on contexts 2, 23 and 48, FLUSH of 23, 23
+       opened again, FLUSH of all: the packets must leave for 48, 2, 23)
    * - ``limits``
      - segment limit changed during an aggregate, limits 1 and 16, jumbo
        segments up to the byte limit, age expiry under saturated ingress,
@@ -1574,7 +1576,8 @@ ends with ``BENCH PASS``, and all twelve together take less than 40 seconds.
        resync mark after a drop
    * - ``reset_mac``
      - ``mac_rst_n`` alone during traffic at minimum length, an access in the
-       first cycle after release
+       first cycle after release, DROPPED read back to back across a reset
+       from counts of 2 and 4 (each read the count before or 0)
    * - ``reset_core``
      - ``core_rst_n`` alone during traffic at minimum length, an AXI4-Lite
        write in flight, an access in the first cycle after release
@@ -1600,7 +1603,10 @@ crossing allows, so its figure is an upper bound on L.
 Assertions in the RTL, active from the first divider reset, check at every
 ``core_clk`` edge that ``phase_toggle`` equals the divider state, and that
 ``cfg_phase`` was 1 in exactly the cycles that ended with a rising edge of the
-divider state. Synthesis removes them and the flops that serve them.
+divider state. Another checks at every ``mac_clk`` edge that the Gray-coded
+dropped-transfer count changes in at most one bit, except where the reset's
+hold flag stood at the two edges before (section Registers). Synthesis removes
+them and the flops that serve them.
 
 Beyond the bench, sign-off runs the testbench on the synthesized and final
 netlists, coverage (90% of lines and branches) and mutants. The project's own
