@@ -17,6 +17,13 @@ models with only a typical view, so they are estimates. Runs 11 to 18 were built
 from the RTL with its three changes since freeze (``cfg_phase`` from its own toggle
 flop, the power-up release of the divider, and the header class registered at P1).
 
+The RTL and constraints of this commit carry three more changes, made after release 1.1
+and not yet released: the flush scheduler's round robin keeps its position over idle
+cycles, DROPPED reads 0 through a mac or core reset behind a hold flag instead of
+possibly reading a torn count, and the ``mac_clk`` to ``core_clk`` bound inside the block
+is 750 ps. None changes a port, a timing budget or a view's format. Their layout, run
+19, has not been signed off, so the views and figures in these notes remain run 18's.
+
 
 Instances
 =========
@@ -151,7 +158,11 @@ the cycle counts at the specified periods.
      - 4 ``mac_clk``, 4 ``core_clk``
      - 5.12 ns
      - nothing more. The next segment of every context is treated as a new
-       flow, so flow steering does not resend new-flow flags.
+       flow, so flow steering does not resend new-flow flags. Headers already
+       in the FIFO, and one completed by a beat 1 taken before
+       ``s_axis_tready`` falls, may still be decided up to the fourth
+       ``core_clk`` edge. DROPPED reads 0 from at most three ``cfg_clk`` cycles
+       after the reset reaches ingress.
    * - ``core_rst_n``
      - 6 ``core_clk`` (one ``cfg_clk`` edge among them), 4 ``mac_clk``
      - 6.00 ns

@@ -2,6 +2,37 @@
 alphorn-rsc release notes
 =========================
 
+Changes after release 1.1
+=========================
+
+Three faults of release 1.1 are mended in the RTL and the constraints. They are not yet
+released: the block must be laid out again and signed off. Run 19, a clean-checkout
+``SIGNOFF_ARGS=--record make signoff`` of commit 1b030de, routed the block and was
+stopped in the ECO's route (``runs/run19_release.rst``).
+
+- Flush scheduler: round robin starts after the context picked last however long
+  nothing was due. It picks the lowest due context above the last pick, else the lowest
+  due context, and its position moves only with a pick; release 1.1 lost the position in
+  every cycle with nothing due above it, so a round after an idle spell began at the
+  lowest due context. The wrap no longer costs an idle cycle.
+- DROPPED: a mac or core reset no longer changes the Gray-coded count in many bits under
+  the ``cfg_clk`` synchronizer. Ingress raises a hold flag at the reset's first edge,
+  which crosses beside the count, clears the count two ``mac_clk`` edges later, and
+  DROPPED reads 0 while the register block sees the flag. Release 1.1 could return a
+  torn count (1 or 3 from 2, 7 from 4) across a mac reset.
+- Constraints: the ``mac_clk`` to ``core_clk`` bound is 750 ps, from what the FIFO read
+  side does: the head register captures an entry one ``core_clk`` period after the
+  pointer synchronizer's first stage took its pointer, and the bound takes both clocks'
+  skew limit, the setup uncertainty and the first stage's sampling window from that
+  period. Release 1.1's 1000 ps counted none of them.
+- Tests: an order check in the case format, with the round-robin sequence at the end of
+  the ordering run; DROPPED read back to back across mac resets in the reset_mac run; an
+  RTL assertion on the Gray count. The latency case sets the scheduler's position before
+  each round of its last section, which had relied on the old restart.
+- Documents: the mac reset window and the register write timing corrected, and twelve
+  gaps closed in the interface and the specification.
+
+
 Release 1.1
 ===========
 
