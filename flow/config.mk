@@ -297,6 +297,14 @@ export ECO_PREWIRE_HALO = 5
 export ECO_ROUTE_HOLD_LIMIT = 0
 export ECO_ROUTE_HOLD_MARGIN = 2
 
+# eco hold
+# After the ECO, hold is read again at the fast corner with that corner alone loaded, as
+# sign-off reads it: run 19's ECO read +4.2 ps with both corners loaded, and sign-off -0.6 ps
+# at FF on 12 ingress inputs. Below the limit (ps), each endpoint below the margin (ps) gets
+# a delay cell in front of its pin, and the touched nets are routed again.
+export ECO_HOLD_LIMIT = 0
+export ECO_HOLD_MARGIN = 1
+
 # views
 # one corner a session, because a view written with several loaded takes the slow corner's
 # clock-to-output at the fast one too
