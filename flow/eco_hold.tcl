@@ -33,7 +33,10 @@ if {$hold >= $::env(ECO_HOLD_LIMIT)} {
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                 -slack_max $::env(ECO_HOLD_MARGIN)] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  puts [format "eco_hold: %s from %s, %.1f ps" $endpoint [get_full_name [get_property $path startpoint]] \
+    [get_property $path slack]]
+  lappend endpoints $endpoint
 }
 set endpoints [lsort -unique $endpoints]
 puts "eco_hold: [llength $endpoints] endpoints below $::env(ECO_HOLD_MARGIN) ps"
@@ -56,7 +59,7 @@ foreach endpoint $endpoints {
   set pin [get_pins $endpoint]
   lappend nets [get_full_name [get_nets -of_objects $pin]]
   set name eco_hold_$number
-  set box [[[$block findInst [get_full_name [get_property $pin instance]]] getBBox] getBox]
+  set box [[[[sta::sta_to_db_pin $pin] getInst] getBBox] getBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   insert_buffer -load_pins $pin -buffer_cell $::env(HOLD_CELL) -location [list $x $y] \
