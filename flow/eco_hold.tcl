@@ -59,7 +59,7 @@ foreach endpoint $endpoints {
   set pin [get_pins $endpoint]
   lappend nets [get_full_name [get_nets -of_objects $pin]]
   set name eco_hold_$number
-  set box [[[[sta::sta_to_db_pin $pin] getInst] getBBox] getBox]
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   insert_buffer -load_pins $pin -buffer_cell $::env(HOLD_CELL) -location [list $x $y] \
