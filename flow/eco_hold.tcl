@@ -64,7 +64,8 @@ foreach endpoint $endpoints {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   insert_buffer -load_pins $pin -buffer_cell $::env(HOLD_CELL) -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
-  lappend nets ${name}_net
+  # the tool may append a number to the names given, so the new net is read from the pin
+  lappend nets [[[sta::sta_to_db_pin $pin] getNet] getName]
   incr number
 }
 detailed_placement
