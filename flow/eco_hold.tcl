@@ -85,8 +85,42 @@ foreach name [lsort -unique $nets] {
 }
 puts "eco_hold: $number delay cells, [llength [lsort -unique $nets]] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_hold.rpt
-detailed_route -output_drc $reports/eco_hold_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-  -or_seed 7 -verbose 1
+# A detailed route on the routed block can stop with DRT-1231 on a pin of a net that it was
+# not given (run 19: a scan enable pin), as in the ECO: that net loses its wires too, and the
+# route runs again. The pin's name is read from this session's log.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} 1 {incr attempt} {
+  if {![catch {
+    detailed_route -output_drc $reports/eco_hold_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+      -or_seed 7 -verbose 1
+  } message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    error "eco_hold: detailed route failed ($message), attempt $attempt"
+  }
+  set file [open $log_file]
+  set pins [lsort -unique [regexp -all -inline -line {\[ERROR DRT-1231\] Pin \S+} [read $file]]]
+  close $file
+  set count 0
+  foreach line $pins {
+    set pin [string map {\\ {}} [lindex $line end]]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_hold: no cell for pin $pin of DRT-1231"
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      puts "eco_hold: DRT-1231 on [$net getName], its wires are taken off and the route runs again"
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "eco_hold: DRT-1231 but no net left to take the wires off"
+  }
+}
 set file [open $reports/eco_hold_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $file]]
 close $file
