@@ -104,8 +104,12 @@ for {set attempt 1} 1 {incr attempt} {
   close $file
   set count 0
   foreach line $pins {
-    set pin [string map {\\ {}} [lindex $line end]]
+    set pin [lindex [split $line] end]
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      set pin [string map [list \\ {}] $pin]
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    }
     if {$inst eq "NULL"} {
       error "eco_hold: no cell for pin $pin of DRT-1231"
     }
