@@ -6,9 +6,13 @@ Changes after release 1.1
 =========================
 
 Three faults of release 1.1 are mended in the RTL and the constraints. They are not yet
-released: the block must be laid out again and signed off. Run 19, a clean-checkout
-``SIGNOFF_ARGS=--record make signoff`` of commit 1b030de, routed the block and was
-stopped in the ECO's route (``runs/run19_release.rst``).
+released. Run 19, a clean-checkout ``SIGNOFF_ARGS=--record make signoff`` of commit
+1b030de (``runs/run19_release.rst``), laid the block out again, and sign-off passed every
+check but one: hold in ``func`` at FF misses by 0.6 ps on 12 ingress input registers,
+which the ECO had read as +4.2 ps with both corners in one session. A new flow stage,
+``eco_hold``, reads hold at the fast corner alone and puts delay cells in front of the
+endpoints below 1 ps; it was started on run 19's ECO result and had not finished its
+route when the work stopped, so no release is made.
 
 - Flush scheduler: round robin starts after the context picked last however long
   nothing was due. It picks the lowest due context above the last pick, else the lowest
@@ -31,6 +35,9 @@ stopped in the ECO's route (``runs/run19_release.rst``).
   each round of its last section, which had relied on the old restart.
 - Documents: the mac reset window and the register write timing corrected, and twelve
   gaps closed in the interface and the specification.
+- Flow: the ``eco_hold`` stage between the ECO and the final views, described above.
+- Views: the timing reports give the worst ``mac_clk`` to ``core_clk`` slack and its
+  three worst paths (run 19: +111.5 ps at SS against the 750 ps bound).
 
 
 Release 1.1
