@@ -190,5 +190,6 @@ script faults (a pin property, a box method, the tool's numbering of new net nam
 mended in its own commit; the fourth stopped in the detailed route with DRT-1231 on a scan
 enable pin of an emit buffer flop, a net that it had not touched, as the ECO's route has
 before. The stage now takes such a net's wires off and routes again, as the ECO does; the
-fifth trial did so for ``scan_enable_chain5_17`` and was still in its route when the work
-stopped. No result of the stage has been signed off.
+fifth trial did so for ``scan_enable_chain5_17``; its route's first pass ended at 33
+violations after about 13 minutes, and it was in its second pass (16 violations at half
+of it) when the work stopped. No result of the stage has been signed off.
