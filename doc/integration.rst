@@ -22,9 +22,9 @@ and not yet released: the flush scheduler's round robin keeps its position over 
 cycles, DROPPED reads 0 through a mac or core reset behind a hold flag instead of
 possibly reading a torn count, and the ``mac_clk`` to ``core_clk`` bound inside the block
 is 750 ps. None changes a port, a timing budget or a view's format. Their layout, run
-19, passed every sign-off check but hold at FF, which misses by 0.6 ps on 12 ingress
-input registers; it is not released, so the views and figures in these notes remain
-run 18's.
+19, passed every sign-off check but hold at FF, which missed by 0.6 ps on 12 ingress
+input registers and met +1.0 ps after a further hold stage, by the slack check alone; it
+is not released, so the views and figures in these notes remain run 18's.
 
 
 Instances

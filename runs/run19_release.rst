@@ -190,6 +190,24 @@ script faults (a pin property, a box method, the tool's numbering of new net nam
 mended in its own commit; the fourth stopped in the detailed route with DRT-1231 on a scan
 enable pin of an emit buffer flop, a net that it had not touched, as the ECO's route has
 before. The stage now takes such a net's wires off and routes again, as the ECO does; the
-fifth trial did so for ``scan_enable_chain5_17``; its route's first pass ended at 33
-violations after about 13 minutes, and it was in its second pass (16 violations at half
-of it) when the work stopped. No result of the stage has been signed off.
+fifth trial did so for ``scan_enable_chain5_17``, and its route went 33, 1, 1, 0 in 26
+minutes. The stage (commit 2f1f741) ended::
+
+    eco_hold: 0 markers after the route
+    eco_hold: hold 1.081676419426648 ps and setup 102.84306780643782 ps at the fast corner after the route
+    stage eco_hold: done in 2562 s
+
+with no antenna violation; final took 76 s and GDS 22 s. ``signoff run --only
+slack,routing`` on that result (output in ``build/signoff_eco_hold``) passed slack, 42 of
+42 items, with these worst slacks (ps)::
+
+    mode   corner   setup     hold
+    func   SS       +35.6     +12.7
+    func   TT       +90.5     +10.0
+    func   FF       +102.9    +1.0
+    shift  SS       +879.7    +12.7
+    shift  TT       +902.3    +10.0
+    shift  FF       +911.0    +4.2
+
+The whole sign-off run, the own scripts and the views were not run again on it, so this
+result is not signed off.
