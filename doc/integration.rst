@@ -23,8 +23,9 @@ cycles, DROPPED reads 0 through a mac or core reset behind a hold flag instead o
 possibly reading a torn count, and the ``mac_clk`` to ``core_clk`` bound inside the block
 is 750 ps. None changes a port, a timing budget or a view's format. Their layout, run
 19, passed every sign-off check but hold at FF, which missed by 0.6 ps on 12 ingress
-input registers and met +1.0 ps after a further hold stage, by the slack check alone; it
-is not released, so the views and figures in these notes remain run 18's.
+input registers. A further hold stage met it (+1.0 ps) on a layout that failed the
+routing check; it is not released, so the views and figures in these notes remain run
+18's.
 
 
 Instances

@@ -11,9 +11,10 @@ released. Run 19, a clean-checkout ``SIGNOFF_ARGS=--record make signoff`` of com
 check but one: hold in ``func`` at FF misses by 0.6 ps on 12 ingress input registers,
 which the ECO had read as +4.2 ps with both corners in one session. A new flow stage,
 ``eco_hold``, reads hold at the fast corner alone and puts delay cells in front of the
-endpoints below 1 ps. On run 19's ECO result it put in 27 and routed them clean, and
-sign-off's slack check alone then passed (hold +1.0 ps at FF); the whole sign-off run has
-not been repeated on that layout, so no release is made.
+endpoints below 1 ps. On run 19's ECO result it put in 27 and routed them, and
+sign-off's slack check then passed (hold +1.0 ps at FF), but its routing check failed on
+router patches that the stage had lost by extracting before it saved. The stage is
+corrected and not yet run again, so no release is made.
 
 - Flush scheduler: round robin starts after the context picked last however long
   nothing was due. It picks the lowest due context above the last pick, else the lowest

@@ -137,11 +137,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# the result on its own extraction, at the fast corner alone
+# The database is saved ahead of extraction, because extract_parasitics drops the router's
+# patches (run 19's first result, saved after it, failed sign-off's routing check with
+# thousands of Min_Area and Corner_Spacing markers). The extraction then serves the report.
+save_stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file rootname $::env(STAGE_OUT)].spef
 write_spef $spef
 read_spef $spef
 puts "eco_hold: hold [hold_now] ps and setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps at the fast corner after the route"
-save_stage

@@ -198,8 +198,8 @@ minutes. The stage (commit 2f1f741) ended::
     stage eco_hold: done in 2562 s
 
 with no antenna violation; final took 76 s and GDS 22 s. ``signoff run --only
-slack,routing`` on that result (output in ``build/signoff_eco_hold``) passed slack, 42 of
-42 items, with these worst slacks (ps)::
+slack,routing`` on that result (output in ``build/signoff_eco_hold``) ended ``SIGNOFF
+FAIL ... failed: routing``. Slack passed, 42 of 42 items, with these worst slacks (ps)::
 
     mode   corner   setup     hold
     func   SS       +35.6     +12.7
@@ -209,5 +209,11 @@ slack,routing`` on that result (output in ``build/signoff_eco_hold``) passed sla
     shift  TT       +902.3    +10.0
     shift  FF       +911.0    +4.2
 
-The whole sign-off run, the own scripts and the views were not run again on it, so this
-result is not signed off.
+Routing failed, 5 of 16 items, with 41,366 lines of markers in Min_Area and
+Corner_Spacing rules on M2 to M7 over nets all across the block (for example ``rules/Min_Area/M2:
+26645``), where run 19's ECO result had passed with none. As read, the cause is the
+stage's order: it extracted parasitics before saving its database, and extraction drops
+the router's patches (the ECO and ``flow/final.tcl`` save first for that reason). The
+stage now saves ahead of extraction; that change has not been run. The whole sign-off
+run, the own scripts and the views were not run on this result, and it is not signed
+off.
