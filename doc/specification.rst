@@ -980,7 +980,8 @@ and read over the synchronous crossing. The dropped-transfer count is made on
 ``mac_clk`` and crosses as a Gray-coded value, which changes in one bit at a
 time. A reset of ingress would change it in many bits at once, so ingress
 first raises a hold flag, which crosses beside the count, and clears the count
-two ``mac_clk`` edges later, while the reset stands. The register block reads
+two ``mac_clk`` edges later, at an edge where the reset stands and stood at the
+two edges before. The register block reads
 0 while it sees the flag. The flag crosses within 1000 ps, well inside the
 2560 ps by which it leads the clear, so no sample that the register block uses
 holds bits from both sides of the clear. The map, reset values, clamping
@@ -1605,7 +1606,8 @@ Assertions in the RTL, active from the first divider reset, check at every
 ``cfg_phase`` was 1 in exactly the cycles that ended with a rising edge of the
 divider state. Another checks at every ``mac_clk`` edge that the Gray-coded
 dropped-transfer count changes in at most one bit, except where the reset's
-hold flag stood at the two edges before (section Registers). Synthesis removes
+hold flag stood at the two edges before (section Registers); it is active from
+the third ``mac_clk`` edge after the first reset that it sees. Synthesis removes
 them and the flops that serve them.
 
 Beyond the bench, sign-off runs the testbench on the synthesized and final

@@ -111,7 +111,8 @@ module rsc_ingress
   // dropped transfers, gray coded for the crossing
   // A reset moves the count by many bits at once, so it is not clocked into the count at once:
   // dropped_hold rises at the first edge of the reset and crosses beside the count, and the
-  // count is cleared from the third edge on. The cfg_clk side reads 0 while its copy of
+  // count is cleared at an edge where the reset stands and stood at the two edges before, so
+  // from the third edge of the reset on. The cfg_clk side reads 0 while its copy of
   // dropped_hold is set, which it is before any bit of the clear can arrive, because the
   // flag's crossing path is bounded at 1000 ps, less than the two mac_clk cycles (2560 ps) by
   // which it leads the clear. dropped_hold falls with the reset, with the count at 0.
@@ -125,7 +126,7 @@ module rsc_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (reset && dropped_clear_delay[1]) begin
+    if (reset && (&dropped_clear_delay)) begin
       dropped_count <= '0;
       dropped_gray <= '0;
     end else if (drop) begin
@@ -134,16 +135,19 @@ module rsc_ingress
     end
   end
 
-  // The count changes in one bit at a time, except in the clear, which comes two edges after
-  // dropped_hold has risen and while it stands. The copies only serve the check and synthesis
-  // removes them.
+  // The count changes in one bit at a time, except in the clear, which comes where dropped_hold
+  // stands and stood at the two edges before. The copies start unknown, so the check waits for
+  // the third edge after the first reset that it sees. The copies and the start flags only serve
+  // the check and synthesis removes them.
   logic [31:0] dropped_gray_previous;
   logic [1:0] dropped_hold_previous;
+  logic [2:0] dropped_reset_seen = 3'b000;
 
   always_ff @(posedge clk) begin
+    dropped_reset_seen <= {dropped_reset_seen[1:0], dropped_reset_seen[0] || reset};
     dropped_gray_previous <= dropped_gray;
     dropped_hold_previous <= {dropped_hold_previous[0], dropped_hold};
-    if ($countones(dropped_gray ^ dropped_gray_previous) > 1)
+    if (dropped_reset_seen[2] && ($countones(dropped_gray ^ dropped_gray_previous) > 1))
       assert (dropped_hold && (&dropped_hold_previous));
   end
 
