@@ -1613,8 +1613,12 @@ them and the flops that serve them.
 Beyond the bench, sign-off runs the testbench on the synthesized and final
 netlists, coverage (90% of lines and branches) and mutants. The project's own
 scripts run a scan shift simulation through every chain, a four-state Icarus
-simulation in which no control output is unknown after reset, and the
-insertion-delay, skew, SLVT share, hold-buffer area and utilization checks.
+simulation in which no control output is unknown after reset, run twice: from
+an unknown start, and from a start in which the ``mac_clk`` reset
+synchronizers show the reset as 1, 0, 1 at the first three edges and the
+dropped-transfer count and its check copy hold nonzero values, through which
+the RTL checks must hold; and the insertion-delay, skew, SLVT share,
+hold-buffer area and utilization checks.
 
 
 Protocol models

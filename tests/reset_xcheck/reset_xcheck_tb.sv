@@ -246,6 +246,24 @@ module reset_xcheck_tb;
     traffic();
   endtask
 
+  // +glitch_start: the mac_clk reset synchronizers' clocked stages start at 1 (second) and 0
+  // (first), so that ingress sees its reset as 1, 0, 1 at its first three edges, the
+  // dropped-transfer count starts at a nonzero value (+start_count=HEX, else 7a3c96e1), and the
+  // Gray check's copy of it at the inverse. Every other flop starts unknown, as in the plain run.
+  logic [31:0] start_count = 32'h7a3c96e1;
+
+  initial begin
+    if ($test$plusargs("glitch_start")) begin
+      void'($value$plusargs("start_count=%h", start_count));
+      dut.u_mac_reset_sync.clocked_stage = 2'b10;
+      dut.u_mac_core_reset_sync.clocked_stage = 2'b10;
+      dut.u_ingress.dropped_count = start_count;
+      dut.u_ingress.dropped_gray = start_count ^ (start_count >> 1);
+      dut.u_ingress.dropped_gray_previous = ~(start_count ^ (start_count >> 1));
+      $display("XCHECK glitch start: mac reset synchronizers at 1, 0; dropped count %08h", start_count);
+    end
+  end
+
   initial begin
     void'($value$plusargs("mac_reset_ns=%f", mac_reset_length));
     void'($value$plusargs("core_reset_ns=%f", core_reset_length));

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tests/reset_xcheck/run.sh [plusargs for the testbench]
+# usage: tests/reset_xcheck/run.sh [plusargs for the testbench, given to both runs]
 # RTL_DIR selects another copy of the RTL; the build goes to BUILD_DIR.
 set -euo pipefail
 
@@ -50,12 +50,25 @@ iverilog -g2012 -o "$BUILD_DIR/reset_xcheck.vvp" -s reset_xcheck_tb \
   fail "iverilog could not build the simulation (see $BUILD_DIR/compile.log)"
 }
 
-status=0
-vvp -n "$BUILD_DIR/reset_xcheck.vvp" "$@" > "$BUILD_DIR/sim.log" 2>&1 || status=$?
-grep "^XCHECK" "$BUILD_DIR/sim.log" | head -n 60 || true
-[ "$status" -eq 0 ] || fail "vvp exited with status $status"
-grep -q "^XCHECK FAIL" "$BUILD_DIR/sim.log" && exit 1
-if grep -v "^XCHECK" "$BUILD_DIR/sim.log" | grep "ERROR" > /dev/null; then
-  fail "simulator errors in $BUILD_DIR/sim.log"
-fi
-grep -q "^XCHECK PASS$" "$BUILD_DIR/sim.log" || fail "no result line in $BUILD_DIR/sim.log"
+# two runs: every flop unknown at the start, then the mac reset synchronizers at 1 and 0 with
+# a nonzero dropped-transfer count (+glitch_start); both must pass
+run_once() {
+  local name=$1
+  shift
+  local log="$BUILD_DIR/sim_$name.log"
+  local status=0
+  echo "XCHECK run $name"
+  vvp -n "$BUILD_DIR/reset_xcheck.vvp" "$@" > "$log" 2>&1 || status=$?
+  grep "^XCHECK" "$log" | head -n 60 || true
+  [ "$status" -eq 0 ] || fail "$name: vvp exited with status $status"
+  grep -q "^XCHECK FAIL" "$log" && exit 1
+  if grep -v "^XCHECK" "$log" | grep "ERROR" > /dev/null; then
+    grep -v "^XCHECK" "$log" | grep -A1 "ERROR" | head -n 6
+    fail "$name: simulator errors in $log"
+  fi
+  grep -q "^XCHECK PASS$" "$log" || fail "$name: no result line in $log"
+}
+
+run_once unknown_start "$@"
+run_once glitch_start +glitch_start "$@"
+echo "XCHECK both runs passed"
