@@ -90,6 +90,11 @@ foreach kind {logic tap filler macro} {
 }
 set slvt 0
 set hold_buffers {}
+set stages {repair grt eco eco_hold}
+foreach stage $stages {
+  set stage_count($stage) 0
+  set stage_area($stage) 0.0
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set kind [kind $master]
@@ -101,9 +106,24 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
-  if {[regexp "(^|/)${prefix}(\\d+|_(mend|grt)(_\\d+)+)\$" [$inst getName]]} {
-    lappend hold_buffers $inst
+  # the names that the flow's stages give the delay cells that they insert for hold:
+  # repair_timing (hold<N>), global route (hold_grt_...), the ECO (hold_mend_...) and the
+  # hold ECO after it (eco_hold_<N>)
+  set name [$inst getName]
+  if {[regexp "(^|/)${prefix}\\d+\$" $name]} {
+    set stage repair
+  } elseif {[regexp "(^|/)${prefix}_grt(_\\d+)+\$" $name]} {
+    set stage grt
+  } elseif {[regexp "(^|/)${prefix}_mend(_\\d+)+\$" $name]} {
+    set stage eco
+  } elseif {[regexp "(^|/)eco_${prefix}_\\d+\$" $name]} {
+    set stage eco_hold
+  } else {
+    continue
   }
+  lappend hold_buffers $inst
+  incr stage_count($stage)
+  set stage_area($stage) [expr {$stage_area($stage) + [area $master]}]
 }
 if {$count(logic) == 0} {
   fail "the database has no standard cells"
@@ -296,6 +316,9 @@ if {[llength $hold_buffers] > 0} {
 }
 foreach class $classes {
   puts $rows [format "HOLD %s %d %.3f" $class $class_count($class) $class_area($class)]
+}
+foreach stage $stages {
+  puts $rows [format "STAGE %s %d %.3f" $stage $stage_count($stage) $stage_area($stage)]
 }
 puts $rows "END"
 close $rows

@@ -16,12 +16,13 @@ proc logic_cells {} {
   return $cells
 }
 
-# a buffer of the given master between a pin and its net, named hold<N>, or every third
-# one hold_grt_<R>_<N> as the global-route stage names its cells
+# a buffer of the given master between a pin and its net, named in turn as repair_timing
+# (hold<N>), the global-route stage (hold_grt_<R>_<N>), the ECO (hold_mend_<R>_<N>) and the
+# hold ECO (eco_hold_<N>) name their cells
 proc insert_buffer {iterm master} {
   set net [$iterm getNet]
   set index [incr ::hold_count]
-  set name [expr {$index % 3 == 0 ? "hold_grt_0_$index" : "hold$index"}]
+  set name [lindex [list hold$index hold_grt_0_$index hold_mend_0_$index eco_hold_$index] [expr {$index % 4}]]
   set buffer [odb::dbInst_create $::block $master $name]
   set output [odb::dbNet_create $::block "${name}_net"]
   $iterm disconnect

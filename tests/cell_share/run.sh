@@ -2,7 +2,8 @@
 # usage: tests/cell_share/run.sh [DATABASE SYNTH_DATABASE]
 # scripts/cell_share must reject copies of the database with too many SLVT cells, with hold
 # buffers over budget, with too high a utilization, and a synthesized netlist over the starting
-# utilization, and must class each inserted hold buffer by its cause.
+# utilization, and must class each inserted hold buffer by its cause and count it under the
+# stage that its name gives.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -59,6 +60,15 @@ for entry in "macro 6" "shift 4000" "divided 3" "other 4"; do
     echo "PASS hold: $2 buffers classed $1"
   else
     echo "FAIL hold: not $2 buffers classed $1"
+    failures=$((failures + 1))
+  fi
+done
+# the copy names its buffers after the four inserting stages in turn, so each stage has some
+for stage in repair grt eco eco_hold; do
+  if grep -A6 "^hold buffers by the stage" "$work/hold/cell_share.rpt" | grep -q "^$stage *[1-9][0-9]* "; then
+    echo "PASS hold: buffers counted for the $stage stage"
+  else
+    echo "FAIL hold: no buffers counted for the $stage stage"
     failures=$((failures + 1))
   fi
 done
