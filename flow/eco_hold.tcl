@@ -23,10 +23,12 @@ proc hold_now {} {
 
 set hold [hold_now]
 puts "eco_hold: hold $hold ps at the fast corner alone"
+# The script runs at the top level, where return is refused, so this path ends the session
+# once the unchanged database is saved.
 if {$hold >= $::env(ECO_HOLD_LIMIT)} {
   puts "eco_hold: no delay cell needed"
   save_stage
-  return
+  exit 0
 }
 
 # endpoints below the margin, each a register or macro data pin
