@@ -86,3 +86,20 @@ design, bench, coverage, equiv, macros, crossings, mutants, lvs, electrical, par
 corners, slack 42 of 42, power, gatesim, ir, drc, routing, rtl) and had not finished, so
 the run has no verdict, ``runs/signoff.csv`` is not renewed, and the own scripts did not
 run on this layout. The run is not signed off.
+
+Views
+-----
+
+``make views`` (``-o gds``, from a clone of commit aa37208's parent with this run's build
+folder, beside the sign-off run) wrote the timing reports, one corner a session, before
+the session ended::
+
+    slack ss func setup worst 40.1 ps      slack ss func mac_clk to core_clk worst 104.3 ps
+    slack tt func setup worst 94.1 ps      slack ff func mac_clk to core_clk worst 405.1 ps
+    slack ff func setup worst 104.2 ps
+    slack ss func hold worst 14.2 ps       slack ss shift hold worst 25.7 ps
+    slack tt func hold worst 7.8 ps        slack tt shift hold worst 14.2 ps
+    slack ff func hold worst 2.6 ps        slack ff shift hold worst 7.1 ps
+
+These are the views' own figures with the hand-off SDC, not sign-off's; they are
+estimates, since the SRAM models have only a typical view.
