@@ -90,7 +90,7 @@ run on this layout. The run is not signed off.
 Views
 -----
 
-``make views`` (``-o gds``, from a clone of commit aa37208's parent with this run's build
+``make views`` (``-o gds``, from a clone of commit 37db708 with this run's build
 folder, beside the sign-off run) wrote the timing reports, one corner a session, before
 the session ended::
 
