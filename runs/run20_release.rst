@@ -80,12 +80,15 @@ start (``signoff sequence: 1 passed, 5 failed``). Commit 37db708 ends that path 
 ``exit`` once the database is saved; ``SIGNOFF_ARGS=--record make signoff`` was run again
 in the same clone, moved on to 37db708, where every stage up to the ECO was up to date.
 The second start read the same +2.56 ps, saved the ECO's database unchanged (67 s), and
-final (95 s) and GDS (20 s) followed. The whole ``signoff run`` then started; at the end
-of this record's session it had passed 23 checks (lock, placement, size, structure, grid,
-design, bench, coverage, equiv, macros, crossings, mutants, lvs, electrical, parasitics,
-corners, slack 42 of 42, power, gatesim, ir, drc, routing, rtl) and had not finished, so
-the run has no verdict, ``runs/signoff.csv`` is not renewed, and the own scripts did not
-run on this layout. The run is not signed off.
+final (95 s) and GDS (20 s) followed. The whole ``signoff run`` then gave::
+
+    SIGNOFF PASS alphorn_rsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(slack 42 of 42, routing, DRC and LVS among them) and renewed ``runs/signoff.csv``, which
+is committed with this record, as is ``runs/cell_count.rst``, which the run's report stage
+wrote. The own scripts (clock, cell-share, scan-shift, reset check) had started and not
+finished when the session ended, so their results on this layout are not known, and
+``signoff run --release`` was not run.
 
 Views
 -----
