@@ -29,7 +29,7 @@ COMMON = design files|macros|corners
 run_tcl = env STAGE_IN=$(1) STAGE_OUT=$(2) SDC=$(SDC) BUILD=$(BUILD) \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
 
-.PHONY: all synth floorplan macros pins pdn scan place stitch report check cts prewire grt grt_shift grt_repair route eco_spef eco_shift eco eco_hold final gds views ci signoff \
+.PHONY: all synth floorplan macros pins pdn scan place stitch report check cts prewire grt grt_shift grt_repair route eco_spef eco_shift eco clock_trim eco_hold final gds views ci signoff \
   model xcheck clean_flow
 
 all: report
@@ -138,11 +138,19 @@ eco: eco_shift
 	  env ECO_SPEF=$(BUILD)/11_route.spef ECO_SHIFT_HOLD=$(BUILD)/11_route_shift_hold.txt \
 	  $(call run_tcl,$(BUILD)/11_route.odb,$(BUILD)/12_eco.odb,flow/eco.tcl)
 
-eco_hold: eco
-	$(STAGE) eco_hold $(BUILD)/12_eco_hold.odb "$(call config_blocks,$(COMMON)|eco|eco hold)" \
-	  $(BUILD)/12_eco.odb $(BUILD)/eco.spef $(SDC) flow/eco_hold.tcl flow/scripts/open.tcl -- \
+clock_trim: eco
+	$(STAGE) clock_trim $(BUILD)/12_clock_trim.odb "$(call config_blocks,$(COMMON)|eco|clock tree|clock trim)" \
+	  $(BUILD)/12_eco.odb $(BUILD)/eco.spef $(SDC) flow/clock_trim.tcl flow/scripts/open.tcl \
+	  flow/scripts/eco_route.tcl flow/scripts/clock_trim_rules.tcl -- \
 	  env ECO_SPEF=$(BUILD)/eco.spef \
-	  $(call run_tcl,$(BUILD)/12_eco.odb,$(BUILD)/12_eco_hold.odb,flow/eco_hold.tcl) CORNERS=fast
+	  $(call run_tcl,$(BUILD)/12_eco.odb,$(BUILD)/12_clock_trim.odb,flow/clock_trim.tcl) CORNERS=slow
+
+eco_hold: clock_trim
+	$(STAGE) eco_hold $(BUILD)/12_eco_hold.odb "$(call config_blocks,$(COMMON)|eco|eco hold)" \
+	  $(BUILD)/12_clock_trim.odb $(BUILD)/12_clock_trim.spef $(SDC) flow/eco_hold.tcl flow/scripts/open.tcl \
+	  flow/scripts/eco_route.tcl -- \
+	  env ECO_SPEF=$(BUILD)/12_clock_trim.spef \
+	  $(call run_tcl,$(BUILD)/12_clock_trim.odb,$(BUILD)/12_eco_hold.odb,flow/eco_hold.tcl) CORNERS=fast
 
 final: eco_hold
 	$(STAGE) final $(FINAL)/final.odb "$(call config_blocks,$(COMMON))" \

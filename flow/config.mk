@@ -297,6 +297,15 @@ export ECO_PREWIRE_HALO = 5
 export ECO_ROUTE_HOLD_LIMIT = 0
 export ECO_ROUTE_HOLD_MARGIN = 2
 
+# clock trim
+# After the ECO, on its extraction at SS without derates, a clock delay cell comes out of
+# a group whose registers all arrive after the domain's percentile below, where that brings
+# them nearer the domain's median, and the mac_clk near root gets delay cells while each
+# brings its registers nearer the median (run 20: one core_clk tap's six groups at 325 to
+# 333 ps against a median of 295, and the near registers 13 ps early at SS, 34 at FF).
+export CLOCK_TRIM_DOMAINS = core_clk mac_clk
+export CLOCK_TRIM_PERCENTILE = 0.99
+
 # eco hold
 # After the ECO, hold is read again at the fast corner with that corner alone loaded, as
 # sign-off reads it: run 19's ECO read +4.2 ps with both corners loaded, and sign-off -0.6 ps

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/scripts/open.tcl
+source [file dirname [info script]]/scripts/eco_route.tcl
 set_thread_count $::env(ROUTE_CORES)
 set ::clock_tree_built 1
 set reports $::env(BUILD)/reports
@@ -46,15 +47,7 @@ if {[llength $endpoints] == 0} {
   error "eco_hold: hold $hold ps but no endpoint found below the margin"
 }
 
-remove_fillers
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+eco_edit_begin
 set nets {}
 set number 0
 foreach endpoint $endpoints {
@@ -70,74 +63,9 @@ foreach endpoint $endpoints {
   lappend nets [[[sta::sta_to_db_pin $pin] getNet] getName]
   incr number
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach name [lsort -unique $nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_hold: no net $name after the insertion"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+eco_edit_end eco_hold $nets
 puts "eco_hold: $number delay cells, [llength [lsort -unique $nets]] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco_hold.rpt
-# A detailed route on the routed block can stop with DRT-1231 on a pin of a net that it was
-# not given (run 19: a scan enable pin), as in the ECO: that net loses its wires too, and the
-# route runs again. The pin's name is read from this session's log.
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} 1 {incr attempt} {
-  if {![catch {
-    detailed_route -output_drc $reports/eco_hold_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-      -or_seed 7 -verbose 1
-  } message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
-    error "eco_hold: detailed route failed ($message), attempt $attempt"
-  }
-  set file [open $log_file]
-  set pins [lsort -unique [regexp -all -inline -line {\[ERROR DRT-1231\] Pin \S+} [read $file]]]
-  close $file
-  set count 0
-  foreach line $pins {
-    set pin [lindex [split $line] end]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      set pin [string map [list \\ {}] $pin]
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco_hold: no cell for pin $pin of DRT-1231"
-    }
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      puts "eco_hold: DRT-1231 on [$net getName], its wires are taken off and the route runs again"
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "eco_hold: DRT-1231 but no net left to take the wires off"
-  }
-}
-set file [open $reports/eco_hold_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $file]]
-close $file
-puts "eco_hold: $markers markers after the route"
-if {$markers > 0} {
-  error "eco_hold: the route left $markers markers"
-}
-check_antennas -report_file $reports/antennas_eco_hold.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+eco_route_touched eco_hold
 
 # The database is saved ahead of extraction, because extract_parasitics drops the router's
 # patches (run 19's first result, saved after it, failed sign-off's routing check with
