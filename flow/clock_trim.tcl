@@ -193,16 +193,27 @@ foreach name $late {
 }
 dict for {clock count} $near_counts {
   set root [$block findInst clock_node_${clock}_near_r1]
-  set box [$root getBBox]
-  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   for {set i 0} {$i < $count} {incr i} {
     set input [$root findITerm A]
+    # beside the cell that drives the root, away from the root's prewired net
+    set driver [[$input getNet] getFirstDriverInst]
+    set box [[expr {$driver eq "NULL" ? $root : $driver}] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [$box yMin]]
     lappend nets [[$input getNet] getName]
     set name clock_trim_${clock}_near_$i
-    insert_buffer -buffer_cell $::env(CLOCK_PAD_BUFFER) -net [[$input getNet] getName] \
-      -load_pins [get_pins [$root getName]/A] -location [list [expr {$x - 1}] $y] \
-      -buffer_name $name -net_name ${name}_out
+    # insert_buffer refuses the near root's input on the routed block (RSZ-3017), so the
+    # cell and its net are made by odb
+    set input_net [$input getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)] $name]
+    $cell setLocation [dbu $x] [dbu $y]
+    $cell setPlacementStatus PLACED
+    set output_net [odb::dbNet_create $block ${name}_out]
+    $output_net setSigType CLOCK
+    [$cell findITerm A] connect $input_net
+    [$cell findITerm Y] connect $output_net
+    $input disconnect
+    $input connect $output_net
     lappend nets [[$input getNet] getName]
   }
 }
