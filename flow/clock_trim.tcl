@@ -210,10 +210,17 @@ dict for {clock count} $near_counts {
     $cell setPlacementStatus PLACED
     set output_net [odb::dbNet_create $block ${name}_out]
     $output_net setSigType CLOCK
+    # the prewired root is dont_touch, and is released for the edit alone
+    set root_kept [$root isDoNotTouch]
+    set net_kept [$input_net isDoNotTouch]
+    $root setDoNotTouch 0
+    $input_net setDoNotTouch 0
     [$cell findITerm A] connect $input_net
     [$cell findITerm Y] connect $output_net
     $input disconnect
     $input connect $output_net
+    $root setDoNotTouch $root_kept
+    $input_net setDoNotTouch $net_kept
     lappend nets [[$input getNet] getName]
   }
 }
