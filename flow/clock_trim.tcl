@@ -226,6 +226,10 @@ dict for {clock count} $near_counts {
 }
 eco_edit_end clock_trim $nets
 puts "clock_trim: [llength $late] delay cells out, [tcl::mathop::+ 0 {*}[dict values $near_counts]] in, [llength [lsort -unique $nets]] nets routed again"
+# Routed alone, the touched tap nets of run 20 (a tap's net with its pads' loads, up to
+# 15 pins over 80 um) left 18 markers, 15 of them shorts with signal wires beside them,
+# after 20 passes; the ECO's whole route ended clean in runs 18 to 20.
+eco_unwire_signal_nets clock_trim
 eco_route_touched clock_trim
 
 # saved ahead of the extraction, which drops the router's patches

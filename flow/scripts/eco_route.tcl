@@ -91,3 +91,21 @@ proc eco_route_touched {tag} {
   global_connect
   check_placement -verbose
 }
+
+# Every signal net that is not prewired loses its wires and is routed again on its global
+# route, as in the ECO, so that the route after the edits is a whole route. Clock, supply
+# and prewired nets keep theirs, but for those named, whose wires the edits took off.
+proc eco_unwire_signal_nets {tag} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "$tag: the wires of $count further signal nets are taken off, their global routes kept"
+}
