@@ -646,6 +646,9 @@ been fixed in the specification unless it is marked open.
        at FF, and run 15's extraction by 42.4 ps at SS and at FF, within the 60 ps that the
        plan holds. Run 16's final extraction: 44.2 ps at SS, 39.1 ps at FF; run 18's:
        43.6 ps at SS, 38.7 ps at FF.
+       Run 20's final extraction: 62.8 ps at SS, one tap's six groups 30 to 38 ps after
+       the median; the stage ``clock_trim`` after the ECO now takes delay cells out of
+       groups above the 99th percentile on the extraction at SS (run record 20).
    * - G5
      - The note does not say whether ``mac_clk`` gets the node buffers too, and reports
        clock slew at FF only.
@@ -779,6 +782,9 @@ been fixed in the specification unless it is marked open.
        On the final extraction ``mac_clk`` spreads by 32.8 ps at SS and 36.5 ps at FF, and
        ``scan_clk`` by 64.7 ps at FF (clock script), so the near root keeps its padding.
        Run 18's final extraction: 32.8 ps at SS, 36.5 ps at FF, ``scan_clk`` 64.9 ps at FF.
+       Run 20's: the near registers lead the median by 13 ps at SS and 34 ps at FF, and
+       ``scan_clk`` spreads 83.4 ps at FF, over the limit; ``clock_trim`` adds a delay cell
+       in front of the near root while it brings them nearer the median at SS.
    * - I2
      - The shift loop rounds to the nearest delay cell (about 19 ps) and cannot take one
        back, and the middle-of-range rule ended 7.7 ps late, which on t5's ranges puts the

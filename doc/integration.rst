@@ -22,11 +22,10 @@ and not yet released: the flush scheduler's round robin keeps its position over 
 cycles, DROPPED reads 0 through a mac or core reset behind a hold flag instead of
 possibly reading a torn count, and the ``mac_clk`` to ``core_clk`` bound inside the block
 is 750 ps. None changes a port, a timing budget or a view's format. Their layout, run
-19, passed every sign-off check but hold at FF, which missed by 0.6 ps on 12 ingress
-input registers. A further hold stage met it (+1.0 ps) on a layout that failed the
-routing check; it is not released, so the views and figures in these notes remain run
-18's.
-
+20, passes the whole sign-off command but not the project's clock report (``scan_clk``
+spreads 83.4 ps at FF in shift, against 80 ps), and the flow's clock trim stage after the
+ECO is the mend. Until a layout of these changes passes the whole sign-off sequence, the
+views and figures in these notes remain run 18's.
 
 Instances
 =========

@@ -5,16 +5,15 @@ alphorn-rsc release notes
 Changes after release 1.1
 =========================
 
-Three faults of release 1.1 are mended in the RTL and the constraints. They are not yet
-released. Run 19, a clean-checkout ``SIGNOFF_ARGS=--record make signoff`` of commit
-1b030de (``runs/run19_release.rst``), laid the block out again, and sign-off passed every
-check but one: hold in ``func`` at FF misses by 0.6 ps on 12 ingress input registers,
-which the ECO had read as +4.2 ps with both corners in one session. A new flow stage,
-``eco_hold``, reads hold at the fast corner alone and puts delay cells in front of the
-endpoints below 1 ps. On run 19's ECO result it put in 27 and routed them, and
-sign-off's slack check then passed (hold +1.0 ps at FF), but its routing check failed on
-router patches that the stage had lost by extracting before it saved. The stage is
-corrected and not yet run again, so no release is made.
+The faults of release 1.1 listed below are mended in the RTL, the constraints and the flow.
+They are not yet released. Run 20, a clean-checkout ``SIGNOFF_ARGS=--record make signoff``
+of commit 6319e12 (``runs/run20_release.rst``), laid the block out again. The whole
+``signoff run`` passes on it (28 checks; hold +2.2 ps worst, setup +40.1 ps), and so do the
+cell-share script, the scan shift and the four-state reset check, but the project's clock
+report fails: ``scan_clk`` spreads 83.4 ps at FF in shift, against the specification's
+80 ps, because the clock padding, sized on the placement estimate, left one tap's groups
+late and the ``mac_clk`` near registers early. The ``clock_trim`` stage below is the mend;
+no release is made until the trimmed layout passes the whole sign-off sequence.
 
 - Flush scheduler: round robin starts after the context picked last however long
   nothing was due. It picks the lowest due context above the last pick, else the lowest
@@ -23,9 +22,11 @@ corrected and not yet run again, so no release is made.
   lowest due context. The wrap no longer costs an idle cycle.
 - DROPPED: a mac or core reset no longer changes the Gray-coded count in many bits under
   the ``cfg_clk`` synchronizer. Ingress raises a hold flag at the reset's first edge,
-  which crosses beside the count, clears the count two ``mac_clk`` edges later, and
-  DROPPED reads 0 while the register block sees the flag. Release 1.1 could return a
-  torn count (1 or 3 from 2, 7 from 4) across a mac reset.
+  which crosses beside the count, and clears the count only at a ``mac_clk`` edge where
+  the reset stands and stood at the two edges before; DROPPED reads 0 while the register
+  block sees the flag. Release 1.1 could return a torn count (1 or 3 from 2, 7 from 4)
+  across a mac reset. The RTL's Gray check on the count is armed from the third edge after
+  the first reset that it sees, and synthesis removes it.
 - Constraints: the ``mac_clk`` to ``core_clk`` bound is 750 ps, from what the FIFO read
   side does: the head register captures an entry one ``core_clk`` period after the
   pointer synchronizer's first stage took its pointer, and the bound takes both clocks'
@@ -33,13 +34,21 @@ corrected and not yet run again, so no release is made.
   period. Release 1.1's 1000 ps counted none of them.
 - Tests: an order check in the case format, with the round-robin sequence at the end of
   the ordering run; DROPPED read back to back across mac resets in the reset_mac run; an
-  RTL assertion on the Gray count. The latency case sets the scheduler's position before
-  each round of its last section, which had relied on the old restart.
+  RTL assertion on the Gray count; a second run of the four-state reset check from a
+  glitching mac reset start with a nonzero dropped count; a test of the clock trim rules
+  with four broken copies that must fail. The latency case sets the scheduler's position
+  before each round of its last section, which had relied on the old restart.
 - Documents: the mac reset window and the register write timing corrected, and twelve
   gaps closed in the interface and the specification.
-- Flow: the ``eco_hold`` stage between the ECO and the final views, described above.
+- Flow: two stages after the ECO. ``clock_trim`` reads the ECO's extraction at SS alone
+  and sets the clock delay cells again where the placement estimate left a group late or
+  the ``mac_clk`` near registers early, then routes the block again. ``eco_hold`` reads hold
+  at the fast corner alone, as sign-off does, and puts delay cells in front of endpoints
+  below 1 ps.
+- Own scripts: the hold-buffer share counts the ``eco_hold`` stage's cells and lists hold
+  buffers by the stage that inserted them as well as by cause.
 - Views: the timing reports give the worst ``mac_clk`` to ``core_clk`` slack and its
-  three worst paths (run 19: +111.5 ps at SS against the 750 ps bound).
+  three worst paths.
 
 
 Release 1.1

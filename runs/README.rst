@@ -49,6 +49,7 @@ run                                            stage     WNS core/mac/cfg (ps)  
 `run 17 <run17_release.rst>`_                  sign-off  +26.1 (all clocks)       0.000    +5.0      0        87       25,859
 `run 18 <run18_release.rst>`_                  sign-off  +31.6 (all clocks)       0.000    +4.2      0        0       25,859
 `run 19 <run19_release.rst>`_                  sign-off  +35.5 (all clocks)       0.000    -0.6      0        0       25,840
+`run 20 <run20_release.rst>`_                  sign-off  +40.1 (all clocks)       0.000    +2.2      0        0       25,823
 ============================================== ========= ======================== ======== ========= ======== ======= ==========
 
 In tree 2, builds 12 and 13, setup and hold are after the tree stage's own repair, at placement
