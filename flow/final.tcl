@@ -13,6 +13,16 @@ foreach net [upper_nets] {
   }
 }
 
+# fillers in a session of their own
+# The stages after the ECO edit and route the block without fillers. In run 20's
+# clock_trim session, placing them after the route had not ended after 90 minutes (in
+# dbInst::create's name lookup), while removing and placing them again in a fresh session
+# on the ECO's database took 2 s each.
+remove_fillers
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
 # views for sign-off and hand-off
 # They are written ahead of extraction, because extract_parasitics drops the router's patches.
 write_def $out/final.def

@@ -2,7 +2,7 @@
 # eco_hold): the edits run between eco_edit_begin and eco_edit_end, and eco_route_touched
 # routes the nets that they touched.
 
-# Fillers out, the incremental global route opened, and every placed cell locked, so that
+# Fillers out (the final stage places them again), the incremental global route opened, and every placed cell locked, so that
 # the legalisation moves only new cells.
 proc eco_edit_begin {} {
   remove_fillers
@@ -87,7 +87,7 @@ proc eco_route_touched {tag} {
     error "$tag: the route left $markers markers"
   }
   check_antennas -report_file $reports/antennas_$tag.rpt
-  filler_placement $::env(FILL_CELLS)
+  # no fillers here: the final stage places them in a session of its own
   global_connect
   check_placement -verbose
 }
