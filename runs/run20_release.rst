@@ -168,3 +168,16 @@ pin and the route again, 18 markers stayed after 20 passes (15 shorts between th
 tap nets and signal wires beside them), and the stage stopped. The stage now takes the wires
 off every signal net that is not prewired and routes the block again on its global routes,
 as the ECO does.
+
+The second trial (commit da9a950) routed the whole block again after the edits: the route
+went::
+
+    35348 3628 2051 113 17 7 3 1 1 0
+
+to no marker in ten passes (about 75 minutes at twelve threads), and no antenna violation
+followed. The filler placement after it had not ended after 90 minutes, in odb's name
+lookup as the tool created each filler, and the session was stopped, with nothing saved.
+Removing and placing the ECO database's 117,169 fillers again in a fresh session took 2 s
+each, so commit 9992caf moves filler placement out of the editing stages: ``clock_trim``
+and ``eco_hold`` route without fillers, and the final stage removes and places them in a
+session of its own before it writes its views.
