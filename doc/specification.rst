@@ -1345,6 +1345,14 @@ groups near the distribution point, gated or not, are the ones padded, and
 the latest groups get none, so the padding sets the skew and leaves the
 insertion delay to the farthest branches.
 
+The padding is sized on the placement estimate. After the ECO, on the routed extraction at
+SS without derates, the flow's clock trim stage takes the delay cell out of each group
+whose registers all arrive after its domain's 99th percentile, where that brings them
+nearer the domain's median, and adds delay cells in front of the ``mac_clk`` near root
+while each brings its registers nearer the median. Run 20's extraction, before the stage,
+had one tap's six ``core_clk`` groups 30 to 38 ps after the median and the near
+``mac_clk`` registers 34 ps ahead of theirs at FF.
+
 ``cfg_clk`` clocks 152 registers beside the register block. Its mux's driver
 feeds their gate clones and first stages directly, without taps, and it is
 padded in front of that driver until its median register trails the median
