@@ -181,3 +181,9 @@ Removing and placing the ECO database's 117,169 fillers again in a fresh session
 each, so commit 9992caf moves filler placement out of the editing stages: ``clock_trim``
 and ``eco_hold`` route without fillers, and the final stage removes and places them in a
 session of its own before it writes its views.
+
+A third start of the stage at commit 9992caf, in the same build folder, had finished the
+first two passes of its whole route (35,348 markers after the first, as in the second
+trial) when the session ended; its database was not saved. ``eco_hold``, final, GDS, the
+whole sign-off sequence, ``make views`` and ``signoff run --release`` have not been run on
+a trimmed layout.
